@@ -1,0 +1,81 @@
+Design review
+=============
+
+The plan was reviewed by reading it against the requirements and working concrete cases through it: area and pins against the floorplan, timing budgets across the tile boundaries and corners, the clock and power plans, and the hazards of the design itself. Each finding below was shown with a failing case and has been fixed in the specification and in *Interface of tiree_frc*. Findings R1 to R11 come from the review of the plan, and C1 to C6 from a second review of buffer control, the register handshake and the resets as then specified. The tests and runs named here are planned and none has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Case
+     - Severity
+     - Fix (or reason for none)
+     - Test or run
+   * - R1. Tiles disagree on the divider phase. With rst_n released through a two-flop synchronizer, tile 7 can resolve on one clk_fast edge and tile 8 on the next, so their clk_qtr edges lie 680 ps apart. Pixel ring words launched by tile 7 late in its 1,631 ps window are sampled by tile 8 mid-change, and fsync is taken a cycle off. Scan exit has the same fault.
+     - high
+     - rst_n is a timed input on clk_fast that reaches every tile and the sequencer on one edge and never passes a synchronizer on its way to the divider. Functional operation after scan requires an rst_n pulse. The divider counts down, so both outputs rise together.
+     - Divided-clock simulation from random start states, after reset and after scan exit. rst_n timed in the SDC, and the contract stated in the integration notes.
+   * - R2. Domains leave reset apart. While rst_n is low the divided clocks are stopped, so their synchronous resets never act, and stale valids in the gated decoder write the line buffer after reset. At release the tap takes a chunk that the packer, still in reset for a few more edges, drops.
+     - high
+     - After release the three functional domains stay in reset for 8 clk_qtr cycles with their clocks running and the decoder gates forced open. They leave reset together on an edge where clk_qtr rises, and the tap copies only from that edge.
+     - reset_traffic and reset_min runs, with a chunk and a register access in the first cycle after release. Four-state reset simulation.
+   * - R3. Divided-clock insertion exceeds 450 ps. Trunk, two muxes, the divider flop and a root clock gate leave 160 to 205 ps for a tree that needs 200 to 240 ps, an estimated 445 to 590 ps in all.
+     - high
+     - Insertion allocation of 60 + 45 + 65 + 45 + 230 = 445 ps, trunk buffers allowed in the clock channel, and decoder gating at the leaf clusters instead of the root. The fallback, divided clocks gated from the clk_fast root, is reviewed before it is made.
+     - Clock tree trial on the first placed netlist, with insertion per domain from our own script.
+   * - R4. The parameter set is not tied to the stored frame. A frame encoded with set P1 is replayed while firmware writes P2, or ring_rst_n resets the registers alone, and the next panel frame decodes it with P2 or with defaults. An fsync in the middle of a series of writes captures a mixed set.
+     - high
+     - Each buffer keeps the set committed when its frame started, and the decoder uses the copy of the buffer that it reads, also after a fallback. Writes take effect only through COMMIT, and ring_rst_n never touches the copies.
+     - replay run with a parameter change and with ring_rst_n alone in mid-replay, output equal to the model.
+   * - R5. An abandoned frame is read beyond its written rows. The displayed buffer B is abandoned at row 60 while the source restarts in C, so the row check stops and rows 60 to 134 come from unwritten SRAM. A restart in "a buffer that is not D" can also take N and destroy the fallback.
+     - high
+     - A written-row count per buffer, frozen on abandon and checked against the buffer actually read. Fallback to N from the first unwritten row. A new frame never takes D or N.
+     - replay run abandoning the displayed frame at several rows. Murphi messages model.
+   * - R6. The fallback buffer is not protected. After a fallback to A, the source abandons B, fills C at link rate (C becomes N) and starts frame 4 in A, which is neither D nor N but still being read, and overtakes the reader within about 50 us.
+     - high
+     - On a fallback the fallback buffer becomes D for the rest of the panel frame, so the writer cannot take it.
+     - The same sequence in the replay run and in the Murphi messages model.
+   * - R7. A slow source tears on its first refresh. A frame sent over 1/120 s has its first slice row written at fsync and is taken, and by slice row 49 the writer has 396 of the 400 lines needed, so lines 392 to 1079 show the old frame on about 95% of phases.
+     - high
+     - A frame being written is taken only if its measured writer rate and lead keep it a slice row ahead to the last row (see C2 for the test itself). The row check stays as a guard and counts an underrun.
+     - replay run with slow, exact-rate and stalling writers. Murphi messages model.
+   * - R8. The first frame after reset has no valid fallback. It is taken while written, falls behind, and the rest comes from a buffer never written since power-up, so every word is flagged uncorrectable and garbage is decoded.
+     - medium
+     - No buffer is valid after reset. A fallback with no valid N shows black and counts an underrun, not an ECC error.
+     - replay run with the first frame after reset both on time and falling behind.
+   * - R9. The packer is on the wrong clock. The requirements put the tap and packer on clk_fast and the frame store, ECC and arbitration on clk_half, and the plan had the packer on clk_half.
+     - medium
+     - Word assembly on clk_fast with lane enables and a double-buffered 256-bit hand-off, held at least 8 clk_fast cycles and timed at 680 ps. SEC-DED encoding and the write queue on clk_half.
+     - columns run with back-to-back chunks of one column at the peak ring rate. Murphi pipeline model for the write queue. Hand-off timing in the placed run.
+   * - R10. The geometry is fixed in the plan but programmable. With a 3-slice-row picture the writer waits for 1080 chunks and no frame completes. A 12-line slice starts slice rows inside a word, and 137 rows of 8 lines wrap the 11-bit address.
+     - medium
+     - The completion count comes from the buffer's parameter copy. slice_height is a multiple of 8 lines, and picture_height a multiple of it and at most 1080 lines. Illegal writes are rejected and flagged.
+     - geometry run with short and full-size pictures and illegal writes. workload run at full size.
+   * - R11. Ring port budgets do not add up across an abutment. With 272 ps input and output delays each side gets 388 ps, so stage 3 of one tile to stage 1 of the next is one clk_fast path of up to 776 ps against 660. The pixel ring likewise allows 2 x 1,551 ps against 2,721.
+     - medium
+     - The SDC sets -max delays of 408 ps on the ingress ring and 1,631 ps on the pixel ring, so each side stays within 272 and 1,090 ps.
+     - Placed and signed-off port timing at both corners. The integration notes give the per-side budget.
+   * - C1. Tiles choose frames independently, so one panel frame can mix old and new columns. An fsync_frame that falls between the chunks of column 0 and column 23 of a slice row's last line finds the row written in tile 0 and not in tile 23, a window of 23 x 15 + 69 = 414 clk_fast cycles.
+     - high
+     - A line counts as written only once the chunk of column LAST_COLUMN has passed on the ring. Every decision samples this 3 x tile_column clk_fast cycles after the fsync pulse, for the frame choice and for every row check.
+     - columns and replay runs (alignment across tile_column). Murphi messages model.
+   * - C2. The acceptance test for a frame being written was wrong in either reading. With 135 rows, it rejected a frame with 100 rows written and a writer at 0.95 of the panel rate, which cannot be overtaken, or accepted a frame with 1 row written and a writer at 0.995 of the panel rate, which falls behind.
+     - high
+     - With L rows written, R rows a frame, writer row period Tw and panel row period Tp, accept when L >= 1 and L x Tw + (R - 1) x Tp >= R x Tw.
+     - replay run with slow and exact-rate writers. Model unit test.
+   * - C3. A corrupt slice can hang the decoder or misalign later slices. A wrong parse asks for an 81st mux word of an 80-word slice and waits for it, or reads into the next slice.
+     - high
+     - Each slice is bounded in the rate buffer and reads past its end return zeros. Every line ends after 27 groups, and each slice starts at its own first bit.
+     - ecc run with the corrupt slice case.
+   * - C4. An underrun fallback to a frame with another slice height shows the wrong lines, because the panel frame's row boundaries no longer match the stored slices.
+     - medium
+     - Once a frame has started after rst_n, a commit that changes slice_height or picture_height is rejected whole and sets commit_rejected.
+     - params run.
+   * - C5. An asynchronous assertion of ring_rst_n can clear the staged set while the functional side is taking it, so a half-cleared set is committed.
+     - medium
+     - Both edges of ring_rst_n pass the two-flop synchronizer, so the register ring's reset is synchronous to ring_clk. The minimum pulse is 4 ring_clk cycles.
+     - reset_min run with ring_rst_n at each cycle of a commit.
+   * - C6. After scan the register ring holds random state, such as a stale commit request or reg_out_valid high, which the functional side takes once it leaves reset.
+     - medium
+     - Both resets are required after scan, with ring_rst_n low for its minimum before rst_n is released. The handshake acts only on a synchronized rising request.
+     - reset_min run from a random start state. Gate-level scan-exit simulation at sign-off, which checks that the register ring is idle and nothing is committed.

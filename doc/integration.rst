@@ -1,0 +1,94 @@
+Integration notes for tiree_frc
+===============================
+
+The chip places tiree_frc 24 times in a row, abutted west to east, one tile per slice column. The ingress ring and the pixel ring enter each tile on its west edge and leave on its east edge straight into the next tile. The frame sync from the central sequencer, the register ring, the clocks, the resets, the column strap and scan enter on the south edge. The outline, sizes and budgets are derived in the specification, and every port and register is specified in *Interface of tiree_frc*. These notes list what the chip must provide.
+
+Clocks and rst_n
+----------------
+
+All tiles and the sequencer must run their clk_qtr in the same phase, because the pixel ring and the frame sync pass between them on clk_qtr. Every tile divides its own clk_qtr from clk_fast, and rst_n sets the phase.
+
+* The chip distributes rst_n so that every tile and the sequencer see each of its edges on the same clk_fast edge. It is a timed input on clk_fast, driven from a flop, and the SDC of the tile states the input delay that it assumes.
+* rst_n must never pass through a synchronizer on its way to a tile. A tile whose reset resolved one edge late would run its divided clocks a clk_fast period out of phase with its neighbours.
+* The sequencer's divider must be built the same way: rst_n registered once, then a 2-bit down counter held at zero while the registered rst_n is low. Its clk_qtr then rises with every tile's.
+* rst_n must be low for at least 2 clk_fast cycles. The tile then stays in reset for 8 more clk_qtr cycles before it copies chunks or passes ring traffic.
+* clk_fast must be balanced across the row closely enough for the ring hops below, and ring_clk must run whenever ring_rst_n is used.
+
+After scan both resets are required. ring_rst_n must be low for at least 4 ring_clk cycles before rst_n is released. The rst_n pulse also realigns the dividers of every tile.
+
+Ring budgets
+------------
+
+One tile's output side and the next tile's input side form a single path, so each tile keeps its own side within the stated delay. Its SDC sets the rest of the period as the -max external delay:
+
+============ ======== ============ ============== =============== ==================
+Ring         Clock    Stated delay SDC -max delay Left in a hop   In to out latency
+============ ======== ============ ============== =============== ==================
+Ingress      clk_fast 272 ps       408 ps         136 of 680 ps   3 clk_fast cycles
+Pixel        clk_qtr  1,090 ps     1,631 ps       541 of 2,721 ps 3 clk_qtr cycles
+============ ======== ============ ============== =============== ==================
+
+The budgets are counted from the clock at the port registers. The tiles are identical, so their insertion delays cancel across a hop. What is left in a hop must cover the clock skew between neighbouring tiles, the uncertainty and OCV. Across the row of 24 tiles each ring adds 72 cycles of its own clock.
+
+Ingress ring
+------------
+
+* Chunks are 15-word bursts with ing_in_start on the first word and ing_in_column the same on every word. A burst is never stalled and has no gaps.
+* Chunks are sent line by line, and within a line in column order from 0 to LAST_COLUMN. Every column's chunk of line 0 has ing_in_frame set.
+* A line counts as written in every tile only once the chunk of column LAST_COLUMN has passed. LAST_COLUMN (register 0x1F, reset value 23) must therefore equal the highest column that the source sends, and be the same in every tile. It takes effect through a commit.
+
+Column strap
+------------
+
+tile_column gives the tile's place in ring order, 0 for the first tile that both rings reach, which is the westmost. It is a static strap. It must be stable before rst_n is released and must not change while the chip runs. Its paths are bounded by set_max_delay and are not timed to a clock.
+
+Pixel ring schedule
+-------------------
+
+Column k owns slots 40k to 40k + 39 of a ring line, counted from the marker (pix_in_line). The tile decodes line j at fsync_line j and inserts it in ring line j.
+
+* The sequencer must send the marker of ring line j at least 128 clk_qtr cycles after fsync_line j. The rule is the same at every PIXELS_PER_CYCLE.
+* The last slot of the tile must have passed it before fsync_line j + 2. Slot s reaches tile k 3k + s cycles after the marker enters tile 0, so the last slot of tile 23 passes 1,028 cycles after it.
+* In production the sequencer sends marker j together with fsync_line j + 1, which meets both rules with about 350 cycles to spare.
+
+Frame sync
+----------
+
+fsync_frame and fsync_line are one-cycle pulses on clk_qtr with an input delay of 1,450 ps, and each must reach every tile on the same clk_qtr edge. fsync_frame marks the start of vertical blanking, and the first fsync_line must follow it by at least one line time. A panel frame has picture_height fsync_line pulses. The tiles measure the fsync_line period to judge whether a frame being written will stay ahead of the panel, so the pulses must come at a steady line time.
+
+Register ring
+-------------
+
+The register ring runs on ring_clk at 100 MHz, asynchronous to clk_fast, with input and output delays of 5 ns. Each chip hop, from one tile's reg_out_* to the next tile's reg_in_*, must close in one ring_clk period together with the port timing that the tile reports. A packet passes through a tile in one ring_clk cycle, so the 24 tiles add 24 cycles to the ring.
+
+Broadcast is not supported. A packet addresses one column, so setting a parameter in every tile takes 24 writes and 24 commits. A frame takes the active set at its first chunk, so firmware must see commit_busy clear in every tile before the source sends a frame encoded with the new set. Geometry cannot be changed by a commit once a frame has started after rst_n.
+
+Scan
+----
+
+Each tile has 16 chains on scan_in[15:0] and scan_out[15:0], shifted by scan_clk at 100 MHz with scan_mode and scan_en high. scan_mode also holds the divider. The functional state is undefined after shift until both resets have been applied in the order given above.
+
+Power feed
+----------
+
+The tile's grid has straps on M5 and M6 and a mesh on M7 to M9, with signals kept to M1 to M7. The IR analysis feeds each rail from source points on M9 every 50 um, which stand for the chip's bumps, so the chip must supply the tile at least that densely. The frame store macros are taken at 1.5 mW each and the two small macros at 0.5 mW each. The 2% static limit per rail is measured from the source points, and any drop in the chip grid above them adds to it.
+
+The keep-out at about (111, 297) um inside the tile is reserved for the thermal and process monitor. It has no cells, no rails and no routing on M1 to M4. The tile's signals and power cross it on M5 and above.
+
+Hand-off views
+--------------
+
+The build is planned to produce these views from the signed-off layout:
+
+============ =================================================================
+View         Contents
+============ =================================================================
+GDS          merged layout of the tile
+Netlist      routed Verilog netlist with the scan chains stitched
+LEF          abstract with pins, blockages and the keep-out
+Liberty      timing model at the slow and fast corners
+SDC          constraints for the func and shift modes
+SPEF         extracted parasitics
+============ =================================================================
+
+None of them has been built yet. Figures that rest on the typical-only SRAM models are estimates.

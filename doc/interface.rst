@@ -1,0 +1,168 @@
+Interface of tiree_frc
+======================
+
+tiree_frc is one tile of a row of 24. Two rings pass through it from west to east: the ingress ring, which carries compressed chunks at clk_fast, and the pixel ring, which carries decoded pixels at clk_qtr. A register ring at ring_clk and the frame sync from the central sequencer enter from the south. This document gives everything that is seen at the ports and registers. Timing numbers for the SDC and the integration are in the specification and the integration notes.
+
+All buses are little-endian vectors. Compressed data is a bit stream, and stream bit 0 is the most significant bit of the first ring word of a chunk.
+
+Ports
+-----
+
+Clocks, resets and straps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============== === ======================================================================
+Port           Dir Description
+============== === ======================================================================
+clk_fast       in  1.47 GHz clock (680.3 ps). clk_half and clk_qtr are divided from it.
+ring_clk       in  100 MHz register ring clock, asynchronous to clk_fast.
+scan_clk       in  100 MHz scan shift clock, used only while scan_mode is high.
+rst_n          in  Functional reset, active low, synchronous to clk_fast.
+ring_rst_n     in  Register ring reset, active low, asynchronous; both edges are synchronized.
+tile_column    in  [4:0] column number of this tile, static after power-up.
+scan_mode      in  Selects scan_clk on every clock root and holds the divider.
+scan_en        in  Scan shift enable.
+scan_in        in  [15:0] scan chain inputs, one per chain.
+scan_out       out [15:0] scan chain outputs.
+============== === ======================================================================
+
+Ingress ring (clk_fast)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``ing_in_*`` ports enter on the west edge and the ``ing_out_*`` ports leave on the east edge with the same names.
+
+=================== ===== ===============================================================
+Port                Width Description
+=================== ===== ===============================================================
+ing_in_valid        1     The word on ing_in_data is valid.
+ing_in_data         32    Chunk data, stream bits 32j to 32j+31 of word j, MSB first.
+ing_in_start        1     First word of a chunk. Only meaningful with valid.
+ing_in_frame        1     Line 0 chunk of a frame, set for every column. Only meaningful with start.
+ing_in_column       5     Column of the chunk, the same on all 15 words of a chunk.
+=================== ===== ===============================================================
+
+A chunk is 60 bytes, 15 consecutive words with ing_in_valid high and ing_in_start on the first. A burst is never stalled and has no gap. Chunks of a frame are sent line by line, and within each line in column order 0 to LAST_COLUMN. A frame of a column has picture_height chunks, one per line.
+
+The tile passes every word from ing_in_* to ing_out_* unchanged, exactly 3 clk_fast cycles later. It copies the words whose column equals tile_column into its frame store. Words are copied only after the functional reset sequence has finished (see Resets). While rst_n is low, and for the rest of the reset sequence, ing_out_valid is low from the first clk_fast cycle after rst_n is sampled low.
+
+A chunk of this column with ing_in_frame set starts a new frame in this tile. If the previous frame is still incomplete, it is abandoned. A chunk for this column that arrives before any frame start after reset is dropped. A line of the frame counts as written in every tile once the chunk of column LAST_COLUMN for that line has passed, so that all tiles agree on which slice rows are complete (see the specification, Buffer control).
+
+Pixel ring (clk_qtr)
+~~~~~~~~~~~~~~~~~~~~
+
+The ``pix_in_*`` ports enter on the west edge and ``pix_out_*`` leave on the east edge.
+
+=================== ===== ===============================================================
+Port                Width Description
+=================== ===== ===============================================================
+pix_in_valid        1     Pixel word valid.
+pix_in_data         48    Two pixels. Bits [23:0] hold the left pixel, [47:24] the right one, each as R[23:16], G[15:8], B[7:0].
+pix_in_line         1     Slot 0 of a line. Marks the line's first ring cycle.
+pix_in_frame        1     With pix_in_line, the line is line 0 of a panel frame.
+=================== ===== ===============================================================
+
+The ring word that carries pix_in_line is slot 0 of the line. Slots 40k to 40k+39 belong to column k and carry its 80 pixels, left to right. Every word passes from pix_in_* to pix_out_* exactly 3 clk_qtr cycles later. In its own 40 slots the tile replaces data with its pixels and sets valid; every other slot passes unchanged. Line j of a panel frame is the j-th line marker counted from the one with pix_in_frame (j = 0).
+
+The tile inserts decoded line j in ring line j. The sequencer must send the marker of ring line j at least 128 clk_qtr cycles after fsync_line j, and the tile's last slot of that line must pass before fsync_line j+2. The production schedule sends marker j together with fsync_line j+1. A line that the tile has no frame for carries black (all zero) with valid set.
+
+Frame sync (clk_qtr)
+~~~~~~~~~~~~~~~~~~~~
+
+=========== ===============================================================================
+Port        Description
+=========== ===============================================================================
+fsync_frame One-cycle pulse at the start of each panel frame's vertical blanking.
+fsync_line  One-cycle pulse per active line. Pulse j after fsync_frame starts the decode of line j.
+=========== ===============================================================================
+
+The first fsync_line of a panel frame comes at least one line time (1,378 clk_qtr cycles in production) after fsync_frame. A panel frame has picture_height fsync_line pulses. The tile decides which stored frame a panel frame shows at fsync_frame, and checks each slice row at the fsync_line of its first line (see the specification, Buffer control).
+
+Register ring (ring_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================== ===== ===============================================================
+Port                Width Description
+=================== ===== ===============================================================
+reg_in_valid        1     Packet valid.
+reg_in_write        1     1 for a write, 0 for a read.
+reg_in_column       5     Target column.
+reg_in_address      8     Register address (word address).
+reg_in_data         32    Write data, or the data field of a read.
+=================== ===== ===============================================================
+
+``reg_out_*`` has the same fields. Every packet passes from reg_in_* to reg_out_* one ring_clk cycle later. A packet for another column is forwarded unchanged. A write for this column updates the register and is forwarded unchanged. A read for this column is forwarded with reg_out_data replaced by the register's value. A read of an unused address returns 0 and a write to one is ignored. While the register ring is in reset, reg_out_valid is low and incoming packets are dropped.
+
+Registers
+---------
+
+Registers are 32 bits wide and live in the ring_clk domain. Values that the functional logic uses are taken over only by a commit, and status read back is a copy that the functional side refreshes at least every 2 us. Unused bits read as 0.
+
+======= ================= ====== =========== ===========================================================
+Address Name              Access Reset       Fields
+======= ================= ====== =========== ===========================================================
+0x00    CAPABILITY        RO     see fields  [1:0] pixels per cycle of the decoder, [15:8] version (1)
+0x01    STATUS            RO/W1C 0           [0] geometry_error, [1] commit_rejected, [2] commit_busy (RO), [3] inject_busy (RO)
+0x02    COMMIT            WO     \-          write with bit 0 set: take the staged parameter set
+0x03    ECC_INJECT        RW     0           [8:0] first bit, [24:16] second bit, [30] double, [31] arm
+0x05    ECC_COUNTS        RO     0           [15:0] corrected code words, [31:16] uncorrectable ones
+0x06    FRAME_COUNTS      RO     0           [15:0] frames completed, [31:16] underruns
+0x07    DISPLAY           RO     0           [7:0] sequence number of the frame shown, [15:8] of the newest complete frame
+0x08    DECODE_CYCLES     RO     0           [7:0] clk_qtr cycles of the last line's decode, [15:8] their maximum, [31:16] maximum cycles from fsync_line to a complete line
+0x10    GEOMETRY          RW     0x0438_0008 [10:0] slice_height in lines, [26:16] picture_height in lines
+0x11    RC_START          RW     0x0000_0004 [3:0] initial_qp, [31:16] initial_fullness in bits
+0x12    RC_MODEL          RW     0x0033_1000 [15:0] rc_model_size in bits, [19:16] tgt_offset_hi, [23:20] tgt_offset_lo
+0x13    TOOLS             RW     0x0000_0161 [0] flatness_enable, [7:4] flatness_qp, [8] block_pred_enable
+0x14    RC_THRESH0 to 6   RW     see below   thresh[2n] in [15:0] and thresh[2n+1] in [31:16] of register 0x14+n
+0x1B    RC_RANGE0 to 3    RW     see below   range 4n+i in byte i of register 0x1B+n: [3:0] min_qp, [7:4] max_qp
+0x1F    LAST_COLUMN       RW     23          [4:0] highest column on the ingress ring
+======= ================= ====== =========== ===========================================================
+
+Counters saturate at their all-ones value and are cleared by rst_n only. Sequence numbers count completed frames from 1 after rst_n, modulo 256, and 0 means no frame (black).
+
+The reset values of the rate control tables are:
+
+=================== ==============================================================================
+Table               Values, index 0 first
+=================== ==============================================================================
+thresh[0..13]       256, 512, 768, 1024, 1280, 1536, 1792, 2048, 2304, 2560, 2816, 3072, 3328, 3584
+min_qp[0..14]       0, 0, 0, 1, 1, 2, 2, 3, 3, 4, 5, 6, 7, 8, 9
+max_qp[0..14]       2, 3, 4, 4, 5, 5, 6, 6, 7, 8, 9, 10, 11, 12, 15
+=================== ==============================================================================
+
+Register writes
+~~~~~~~~~~~~~~~
+
+A write to GEOMETRY with an illegal value is rejected: the staged value stays and geometry_error is set. Legal values are a slice height that is a multiple of 8 lines and at least 8, and a picture height that is a multiple of the slice height and at most 1080 lines. The two fields are checked together. Other parameter registers take any value.
+
+A write to COMMIT while commit_busy is set is ignored. Otherwise the staged parameter set is sent to the functional side, and commit_busy is high until it has been taken. The functional side takes it as the active set, except that once a frame has started after rst_n, a commit whose slice_height or picture_height differs from the active set's is rejected as a whole: the active set stays and commit_rejected is set. A frame takes a copy of the active set at its first chunk, and keeps it for as long as it is stored.
+
+A write to ECC_INJECT with arm set arms the injector, and inject_busy is high until the next code word written to the frame store has had the first bit, and with double also the second bit, inverted. Bit n of a code word is bit n mod 39 of macro n / 39. Arm reads back as 1 until the injection is done.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+================================================ =================================================================
+Case                                             Outcome
+================================================ =================================================================
+Frame store read and write on one buffer          The read wins. The write waits in the write queue.
+Commit and a frame start in the same cycle        The frame takes the set that was active before the commit.
+Register write and commit                         A commit takes the staged values as they are when the write to COMMIT reaches the tile. A later write changes only the staged copy.
+fsync_frame and a writer frame start              The writer's new buffer is never D or N, so either order gives the same choice for the reader. A frame that starts in the same cycle is not a candidate.
+ECC injection and a frame store write             The injection applies to the first code word that enters the write queue after the arm has crossed to clk_half.
+rst_n during a chunk                             The chunk is dropped. Copying resumes only with the first frame start after the reset sequence.
+ring_rst_n during a commit                        The commit is either taken whole or not at all. The functional side keeps its active set.
+rst_n during a commit                             The request stays pending and is taken after the reset sequence.
+Register read of a status register in flight      Returns the last copy taken, which is at most 2 us old.
+================================================ =================================================================
+
+Resets
+------
+
+rst_n is sampled by clk_fast. While it is low the clock divider is held with clk_half and clk_qtr low. When it rises, the divider runs and the three functional domains stay in reset for 8 more clk_qtr cycles. They leave it together on a clk_fast edge on which clk_qtr rises. The tap copies words only from that edge on. The minimum rst_n pulse is 2 clk_fast cycles.
+
+ring_rst_n resets the register ring only. Both edges pass through a two-flop synchronizer on ring_clk, so ring_clk must run during the reset. The minimum pulse is 4 ring_clk cycles. The functional active parameter set and each buffer's copy are never reset by ring_rst_n. After a scan test both resets are required, and ring_rst_n must be low for its minimum length before rst_n is released.
+
+Scan
+----
+
+In shift mode (scan_mode 1, scan_en 1) every scan flop shifts on scan_clk. There are 16 chains, scan_in[i] to scan_out[i], each inside one clock domain. After shift, the functional state is undefined until both resets have been applied.

@@ -1,0 +1,514 @@
+Specification of tiree_frc
+==========================
+
+tiree_frc is one of 24 identical tiles in the DP-to-eDP bridge, one for each 80-pixel slice column of a 1920 x 1080, 240 Hz laptop panel. The source sends DSC 1.2 frames only when the content changes, while the panel scans at its fixed rate. Chunks for every column pass through the tile on a 32-bit ingress ring at clk_fast. The tile copies the chunks of its own column, packs them into SEC-DED protected 256-bit words and keeps whole compressed column frames in three buffers of eight SRAM macros each. Once per line time it fetches the slice data of one line into a rate buffer, decodes it one three-pixel group a clk_qtr cycle and inserts the 80 pixels into its slots on a 48-bit pixel ring. When no new frame is ready, the last complete frame is shown again. The tile is built flat as one level, tiree_frc, in ASAP7 at 1.47 GHz with its own 2:1 and 4:1 clock dividers. It has 26 SRAM macros and about 64k synthesized cells, or about 80k instances once clock tree, hold and repair buffers are in.
+
+Units and data flow
+-------------------
+
+Data flows from the ingress ring through the tap, the packer, the SEC-DED encoder and the frame store, then through the read path, the rate buffer, the decoder and the line buffer to the pixel ring. The cell counts are estimates at PIXELS_PER_CYCLE = 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 56 8
+
+   * - Unit
+     - Clock
+     - Function
+     - Cells
+   * - ingress_tap
+     - clk_fast
+     - Three-stage ring pass-through, column match, chunk capture
+     - 0.8k
+   * - write_packer
+     - clk_fast
+     - Packs 60-byte chunks back to back into 256-bit words by lane enables, double-buffered hand-off to clk_half
+     - 1.2k
+   * - write_ecc
+     - clk_half
+     - SEC-DED (39,32) encoding of every 32 bits, two-entry write queue, error injection
+     - 2.5k
+   * - buffer_control
+     - clk_half
+     - Buffer states, written slice rows and parameter copy per buffer, reader decisions, arbitration
+     - 3.0k
+   * - frame_store
+     - clk_half
+     - 24 macro wrappers, address and enable decode, 3:1 read mux per 39-bit slice
+     - 1.5k
+   * - read_path
+     - clk_half
+     - Read capture, SEC-DED correction and detection per slice, error counters, rate buffer writer
+     - 4.0k
+   * - slice_decoder
+     - clk_qtr, gated
+     - DSC 1.2 decoding of one three-pixel group per cycle (see Decoding process)
+     - 45k
+   * - pixel_ring
+     - clk_qtr
+     - Line buffer reader, three-stage pass-through, slot insertion, frame sync port registers
+     - 1.5k
+   * - reg_ring, reg_bridge
+     - ring_clk, clk_half
+     - Register packet ring, staged parameter set and status, handshake to the functional side
+     - 3.0k
+   * - clock_reset
+     - all
+     - Divider, scan clock muxes, reset sequencer and synchronizer
+     - 0.2k
+
+The size is set by PIXELS_PER_CYCLE of slice_decoder, which replicates the per-pixel datapath (residual extraction, prediction, reconstruction, history read and colour conversion). It is chosen after the first synthesis to bring the tile nearest 80,000 instances. At 1 the tile loses about a third of its instances.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 8 22
+
+   * - Use
+     - Macro
+     - Count
+     - Clocks
+   * - Frame store, buffers A, B and C with 8 macros each
+     - fakeram7_2048x39, single port, 20.33 x 166.6 um
+     - 24
+     - clk_half
+   * - Rate buffer
+     - fakeregfile_128x64, 8.36 x 33.6 um
+     - 1
+     - write clk_half, read clk_qtr
+   * - Line buffer, two lines
+     - fakeregfile_128x64
+     - 1
+     - write and read clk_qtr
+
+A frame store word is 256 data bits stored as a 312-bit code word. Macro k of a buffer holds bits [39k+38:39k] of the code word, which are data bits [32k+31:32k] in its low 32 bits and their seven check bits above them. A 1080-line column frame is 1080 chunks of 480 bits, or 2,025 words, which fills 518,400 of the buffer's 524,288 data bits. Words are written from address 0 in chunk order.
+
+The rate buffer holds 128 entries of 64 stream bits, 7.5 entries a line, and entry e of a frame store word holds its lanes 2j and 2j+1 with j = e mod 4. The line buffer holds line j at entries 64 x (j mod 2) to 64 x (j mod 2) + 39, two pixels an entry in bits [47:0].
+
+Every macro sits behind a wrapper (sram_frame, sram_twoclock). The simulation models of both macros are our own, because the kit's fakeregfile model has the wrong ports. In both, enables are active high, a write replaces the whole word, a read returns data the cycle after it is issued and a read during a write to the same address returns the old data.
+
+Buffer control
+--------------
+
+Each buffer keeps a sequence number, the count of its slice rows that are written, a complete flag and its own copy of the parameter set, taken when its frame started. The writer starts every frame in a buffer that is neither the one displayed nor the newest complete one. At each fsync_frame the reader shows the frame being written if it will stay a slice row ahead of the panel to its last row, and otherwise the newest complete frame or a repeat of the current one. Before each slice row it checks that the row is written and falls back to the newest complete frame if it is not. A line counts as written only once the chunk of column LAST_COLUMN has passed on the ring. Each tile samples this 3 x tile_column clk_fast cycles after the fsync pulse, which matches the ring delay to it, so all 24 tiles make the same decisions. Reads win over writes on the same buffer.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 14 16 38
+
+   * - Clock
+     - Source
+     - Period
+     - Uncertainty setup / hold
+     - Registers
+   * - clk_fast
+     - pin
+     - 680.3 ps (1.47 GHz)
+     - 20 / 10 ps
+     - Ring stages, tap, packer, divider, reset sequencer
+   * - clk_half
+     - clk_fast / 2
+     - 1,360.5 ps
+     - 40 / 10 ps
+     - SEC-DED encoder, buffer control, frame store, read path, register bridge
+   * - clk_qtr
+     - clk_fast / 4
+     - 2,721.1 ps
+     - 80 / 10 ps
+     - Decoder, pixel ring, frame sync
+   * - ring_clk
+     - pin, asynchronous
+     - 10 ns
+     - 0 / 10 ps
+     - Register ring
+   * - scan_clk
+     - pin, shift mode only
+     - 10 ns
+     - 0 / 10 ps
+     - Every scan flop
+
+Setup uncertainty on paths into clk_fast is the clk_fast figure. The clocks are checked at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF. The skew target is 60 ps within each domain and between the divided domains on shared paths.
+
+* The divider is a 2-bit down counter on clk_fast. clk_half and clk_qtr come straight from its flops and rise together on every fourth clk_fast edge. An up counter would not do, because its MSB rises as its LSB falls.
+* clk_fast, clk_half and clk_qtr are synchronous and every path among them is timed. A signal passed from a faster domain to a slower one is a level or a toggle held for at least one cycle of the slower clock. A pulse going the other way is seen several times, so it is passed as a toggle.
+* The packer hands each 256-bit word to clk_half in a register that holds it for at least 8 clk_fast cycles. This path is timed at one clk_fast period with no multicycle exception, and its launch and capture registers are placed together.
+* One scan clock mux per root (clk_fast, clk_half and clk_qtr after the divider, and ring_clk) selects scan_clk while scan_mode is high. clk_half and clk_qtr are defined as generated clocks on the outputs of their muxes.
+* The decoder clock is gated by integrated clock gates at the leaf clusters, not at the root, so gating adds no level to the tree. The gates are enabled from the start of a line until its last group is written, are forced open during reset, and take scan_en as their test enable.
+* ring_clk is the only asynchronous clock. The register ring and the register bridge exchange a four-phase request and acknowledge through two-flop synchronizers in both directions, with the data held stable while the request is high. Each crossing is bounded by set_max_delay -ignore_clock_latency to one period of the receiving clock, with set_false_path -hold. Clock groups are not used.
+
+Resets
+------
+
+Every functional register has a synchronous reset, because the ASAP7 scan flops have no asynchronous one. There are two resets, and no port accepts a transfer while the logic behind it is in reset.
+
+rst_n resets the three functional domains together. It is an input on clk_fast, registered once and never passed through a synchronizer, because every tile and the central sequencer must start their dividers on the same clk_fast edge. While the registered rst_n is low, the divider is held with clk_half and clk_qtr low. ing_out_valid goes low in the first clk_fast cycle after rst_n is sampled low. The clk_qtr outputs hold their values while clk_qtr is stopped, and every receiver ignores them because all tiles are in reset together. When rst_n rises the divider runs, and the three domains stay in reset for 8 more clk_qtr cycles with their clocks running and the decoder gates forced open, which clears every pipeline. They leave reset together on a clk_fast edge on which clk_qtr rises. The pixel ring outputs are idle from the first cycle of this extension, and the tap copies words only from the release edge on. After rst_n no buffer is valid, the panel is shown black, the counters and sequence numbers are cleared, and the active parameter set returns to the register reset values. The register ring keeps running. A commit that is pending is taken after the reset sequence, and status reads return the last copy until the first refresh. The minimum pulse is 2 clk_fast cycles low.
+
+ring_rst_n resets the register ring alone. Both edges pass through a two-flop synchronizer on ring_clk, so the ring's reset is synchronous to ring_clk and ring_clk must run during it. It returns the staged registers and STATUS to their reset values, holds reg_out_valid low and drops incoming packets. The active parameter set, the copies in the buffers, the counters and the display are not touched. A commit in flight is taken whole or not at all. For this the functional side must take the staged set within 4 clk_half cycles (5.4 ns) of the request leaving the ring side, which is less than one ring_clk cycle, because a synchronous ring reset can change the set only on the next ring_clk edge. The minimum pulse is 4 ring_clk cycles.
+
+After scan shift the state of both domains is random, so both resets are required. ring_rst_n must have been low for its minimum length before rst_n is released, and the functional side acts only on a synchronized rising request. A request left high by scan is therefore cleared before the functional side can see it. The rst_n pulse also realigns the dividers of every tile.
+
+Modes
+-----
+
+========= ========== ======== ===========================================================
+Mode      scan_mode  scan_en  Clocks
+========= ========== ======== ===========================================================
+func      0          0        clk_fast and ring_clk from their pins, clk_half and clk_qtr divided
+shift     1          1        scan_clk at 100 MHz on every root, divider held
+========= ========== ======== ===========================================================
+
+There are 16 scan chains, scan_in[i] to scan_out[i], and each lies within one clock domain. No chain ends on the first stage of a synchronizer, and the ring_rst_n synchronizer is not scanned. The functional state is undefined after shift until both resets have been applied.
+
+Ports
+-----
+
+The ports, registers and the outcome of every case where requests meet are specified in *Interface of tiree_frc*. By interface:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 34 12 16
+
+   * - Interface
+     - Edge
+     - Ports
+     - Clock
+     - Stated delay in and out
+   * - Ingress ring
+     - west in, east out
+     - ing_in_data[31:0], _valid, _start, _frame, _column[4:0], and ing_out_* alike
+     - clk_fast
+     - 272 ps, in to out 3 cycles
+   * - Pixel ring
+     - west in, east out
+     - pix_in_data[47:0], _valid, _line, _frame, and pix_out_* alike
+     - clk_qtr
+     - 1,090 ps, in to out 3 cycles
+   * - Frame sync
+     - south
+     - fsync_frame, fsync_line
+     - clk_qtr
+     - 1,450 ps in
+   * - Register ring
+     - south
+     - reg_in_* and reg_out_* (valid, write, column[4:0], address[7:0], data[31:0])
+     - ring_clk
+     - 5 ns
+   * - Column strap
+     - south
+     - tile_column[4:0]
+     - static
+     - bounded by set_max_delay
+   * - Reset
+     - south
+     - rst_n
+     - clk_fast
+     - timed input
+   * - Clocks, ring reset
+     - south
+     - clk_fast, ring_clk, scan_clk, ring_rst_n
+     -
+     -
+   * - Scan
+     - south
+     - scan_mode, scan_en, scan_in[15:0], scan_out[15:0]
+     - scan_clk
+     -
+
+Minimum input and output delays are 0 ps. Every SDC sets a driving cell and a load on each port and states where they come from.
+
+Sizes and margins
+-----------------
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+* Macros: 24 x 20.33 x 166.6 um = 81,288 um2, plus 2 x 8.36 x 33.6 um = 562 um2, which is 81,849 um2.
+* Standard cells, taps included, are estimated at 10,500 um2 after repair.
+* At 62% utilization the core is (81,849 + 10,500) / 0.62, about 149,000 um2.
+* A 4:3 tall rectangle of that area is 334 um wide (the square root of 149,000 x 3/4) and 446 um tall.
+
+The outline is fixed at RTL freeze from the measured cell area.
+
+Band and channels
+~~~~~~~~~~~~~~~~~
+
+* The logic band between the two macro tiers is 446 - 2 x 166.6 = 112.8 um tall, 37,700 um2. The cells and the two small macros fill about 30% of it, which leaves room for the 312-bit buses and the decoder wiring.
+* South tier: 12 macros take 243.96 um of the 334 um width, and the rest gives six channels of 15.0 um.
+* North tier: it starts at y = 279.4 um, and the keep-out spans x = 98.8 to 123.8 um and y = 284.8 to 309.8 um, so it lies inside the tier. Two pairs west of it take 81.3 um of 98.8 um, which gives two channels of 8.7 um. Four pairs east of it take 162.6 um of 210.2 um, which gives four channels of 11.9 um.
+* Each macro has 92 signal pins (39 read data, 39 write data, 11 address, enable, write enable and clock), so a channel carries at most 184 nets.
+* An 8.7 um channel has 241 vertical tracks on M3 (36 nm pitch), 181 on M5 (48 nm) and 135 on M7 (64 nm), about 560 in all before the straps that cross it.
+
+Ring budgets
+~~~~~~~~~~~~
+
+The rings run between abutting tiles, so the output side of one tile and the input side of the next form one path. Each tile therefore keeps its own side within the stated delay, and its SDC sets the remainder of the period as the -max external delay:
+
+* Ingress ring: 680 - 272 = 408 ps. Two sides take at most 544 of 680 ps, which leaves 136 ps for uncertainty, OCV and the clock skew between tiles.
+* Pixel ring: 2,721 - 1,090 = 1,631 ps. Two sides take at most 2,180 of 2,721 ps, which leaves 541 ps.
+
+Both ends of a hop sit behind identical clock trees, so the insertion delay cancels. The per-side budget is counted from the mean clock arrival at the port registers, not from the ideal clock at the pin.
+
+Ingress path
+~~~~~~~~~~~~
+
+Of the 272 ps on each side, the 20 ps uncertainty and the flop's own timing leave about 230 ps for wire and buffers, so stage 1 and stage 3 sit within 40 um of their pins. Stage 2 sits near the middle of the 334 um band, so the stages are about 110 to 170 um apart. Buffered wire crosses that in about 150 ps of the 680 ps cycle, which leaves the rest for the column match and capture at stage 1.
+
+Read path
+~~~~~~~~~
+
+The macro's clock-to-output time is 218 ps typical, or 240 ps with the 10% derate for a typical-only model. The read data then crosses 100 to 160 um of channel, a 3:1 mux and the capture flop, which fits in 1,360 ps. SEC-DED decoding is the next stage.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+Insertion is measured from the clk_fast pin at SS. The allocation for a divided clock is:
+
+================================================ ======
+Segment                                          ps
+================================================ ======
+Pin and buffered trunk up the south channel      60
+Root scan mux                                    45
+Divider flop (strong drive)                      65
+Divided scan mux                                 45
+Tree with its leaf clock gates                   230
+Total, against 450                               445
+================================================ ======
+
+clk_fast has 60 + 45 + 270 = 375 ps against 380. A clock tree trial on the first placed netlist checks the allocation. If it misses, the fallback is to derive the divided clocks with clock gates at the clk_fast root, enabled from the counter, which saves about 60 ps. That change is an architecture change and is reviewed before it is made.
+
+Throughput
+~~~~~~~~~~
+
+* A line time is 1,378 clk_qtr cycles (3.75 us), and a 240 Hz frame lasts about 1,111 line times.
+* The decoder takes 27 cycles a line at PIXELS_PER_CYCLE = 3.
+* A pixel ring line needs 960 slots of two pixels, well inside the line time.
+* The ingress ring carries 47.0 Gb/s against the 38.8 Gb/s payload of four UHBR10 lanes. Chunks arrive in 15-cycle bursts that cannot be stalled. At the peak rate for one column, a 256-bit word is complete every 8 clk_fast (4 clk_half) cycles.
+
+Vt mix
+~~~~~~
+
+Flops and clock buffers are LVT, with SLVT clock buffers where the insertion allocation needs them. Logic is RVT or LVT, and SLVT is used only where repair needs it, at most 28% of cells.
+
+Floorplan
+---------
+
+* The 24 frame store macros stand in two tiers of 12 against the north and south core edges, with the logic band and both small macros between them.
+* Slices 0 to 3 are in the south tier and slices 4 to 7 in the north tier. Macro k of buffers A, B and C stand next to each other, so each 3:1 read mux and SEC-DED decoder sits at the mouth of one or two channels.
+* In each tier the macros stand in mirrored pairs with their pin edges facing a shared channel. The kit's macro has its M4 pins on one long edge, with read data at one end and the address, control and clock pins at the other. Each macro is turned so that this end faces the band, which keeps the macro clock branches short. Read data then runs the length of the channel at clk_half, where there is time for it.
+
+  ============ ========================= ==========================
+  Tier         West macro of a pair      East macro of a pair
+  ============ ========================= ==========================
+  South        MY                        R0
+  North        R180                      MX
+  ============ ========================= ==========================
+
+* The keep-out is 25 x 25 um, centred a third of the width from the west edge and a third of the height from the north edge, at about (111, 297) um. It holds the tile's thermal and process monitor. It lies in the north tier, which leaves a bay for it between the second and third pairs, with macro backs facing the bay. It gets a hard placement blockage and routing blockages on M1 to M4, and signals cross it on M5 to M7.
+* Channels are routing only, under a hard placement blockage. The exception is the south channel that carries the clock trunk, which keeps its rows and taps for the trunk buffers. Read capture, hold buffers and decoding sit in the band at the channel mouths, which avoids short rows without taps.
+* In the band, from west to east: ingress stage 1, the tap, the packer and the clk_half hand-off next to the west pins, then the SEC-DED encoder, the write queue and buffer control in the middle, the rate buffer macro and the decoder in the centre and east, and the line buffer, pixel ring insertion and ingress stage 3 at the east pins. The read path runs along both band edges. Ingress stage 2 and the middle pixel ring stage sit near the centre. The register ring logic sits at the south edge of the band, over the channel that brings reg_* up.
+* Pins: the ring ports are on the west and east edges within the band height, and every other port is on the south edge at the feet of the south channels. Each ing_out_* and pix_out_* pin is at the same height as its ing_in_* or pix_in_* partner, so abutting tiles connect straight across. clk_fast is at the foot of the south channel nearest the centre. The root scan mux, the divider and the reset sequencer sit where that channel meets the band.
+* Signals are routed on M1 to M7.
+
+Power grid and IR
+-----------------
+
+* Rails on M1 and M2, straps on M5 and M6, and a mesh on M7 to M9.
+* The M5 straps cross the macros' M4 supply pins. The rails stop at the keep-out.
+* The tile is fed from the chip's bumps, which we model as source points on M9 every 50 um for each rail, about 63 points a rail, and not as a supply over every top strap.
+* For IR each 2048x39 macro draws 1.5 mW and each 128x64 macro 0.5 mW. The cell power comes from the activity of the workload run.
+* The static drop is at most 2% on each rail, measured from the source points. The tile is one level, so the whole limit is its own.
+
+Legal parameter ranges
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Parameter
+     - Legal values
+     - Reason
+   * - slice_height
+     - a multiple of 8 lines, at least 8
+     - 8 chunks are exactly 15 words, so every slice row starts on a word boundary.
+   * - picture_height
+     - a multiple of slice_height, at most 1080 lines
+     - Larger pictures would wrap the 11-bit word address.
+   * - PIXELS_PER_CYCLE
+     - 1, 2 or 3, planned 3
+     - A line takes 27, 54 or 80 clk_qtr cycles.
+   * - LAST_COLUMN
+     - the highest column on the ring, 23 in production
+     - It must be the same in every tile, because it decides when a line counts as written.
+
+The production picture is 1080 lines in slices of 8 lines, 135 slice rows. Register writes of illegal geometry are rejected and flagged, and once a frame has started after rst_n a commit that changes the geometry is rejected whole (*Interface of tiree_frc*, Register writes).
+
+Verification plan
+-----------------
+
+The specification and a Python reference model come before the RTL. The model implements this specification, and its own encoder writes the test streams to tests/cases/. Unit tests of the model cover the read-while-written acceptance test with slow and exact-rate writers. Nothing has been run yet.
+
+The self-checking testbench runs under Verilator and compares the pixel ring, the ingress ring and the register ring with the model. It programs a short picture (a few slice rows with short line times) over the register ring, so that all runs together take under 40 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Checks
+   * - workload
+     - A full 1080-line frame at compressed line timing. It prints FIGURE line_cycles, FIGURE ingress_latency and FIGURE pixel_latency, and gives the activity for power.
+   * - columns
+     - Words of every column passed unchanged in 3 cycles, copying of the own column only at several tile_column values, back-to-back chunks of one column at the peak ring rate, and fsync_frame between the chunks of column 0 and column LAST_COLUMN of a line (all tiles choose alike).
+   * - replay
+     - Repeats, frames read while written by slow, exact-rate and stalling writers, abandoning the displayed frame at several rows, fallback to the newest frame, the first frame after reset both on time and falling behind, and a parameter change and ring_rst_n alone in mid-replay.
+   * - params
+     - Commits, a commit in the same cycle as a frame start, and a geometry change after the first frame, which must be rejected.
+   * - geometry
+     - Short and full-size pictures, and illegal GEOMETRY writes, which must be rejected and flagged.
+   * - ecc
+     - Single and double bit injections, the error counters, and a corrupt slice, whose lines still end after 27 groups while the next slice decodes correctly.
+   * - registers
+     - Access and reset value of every register, unused addresses, forwarding of packets for other columns, and read data replacement.
+   * - reset_traffic
+     - Each reset alone in mid-traffic, and an access in the first cycle after each reset ends.
+   * - reset_min
+     - Each reset at its minimum length, alone and together, from a random start state, and ring_rst_n in each cycle of a commit.
+
+Two Murphi models of buffer control, run by make model outside CI, check ownership, data, order and deadlock at the smallest size at which requests collide. The messages model covers the writer, the reader and the sequencer, with slow, stalling and abandoning sources and with tiles at different places on the ring. The pipeline model covers the arbitration cycle by cycle, with its tables and only the stalls and bypasses specified here. Each counterexample becomes a testbench case.
+
+Our own scripts cover the rest, mostly at sign-off:
+
+* a scan shift simulation through every chain
+* a four-state reset simulation in which no control output is unknown after reset
+* the divided-clock simulation from random start states, after reset and after scan exit followed by reset, which shows clk_half and clk_qtr rising on every second and fourth clk_fast edge, the first one a fixed number of clk_fast edges after the rst_n release
+* a gate-level simulation of scan exit, which checks that the register ring is idle and nothing is committed
+* the clock tree trial on the first placed netlist, and insertion and skew per domain on the final layout
+* worst setup slack, hold slack and skew for each pair of divided domains
+* the SLVT share and the utilization
+* a CI check of the placed design and the flow settings against the floorplan and scan targets (utilization, keep-out, pin sides, macro orientation, chains, routing layers)
+
+What is not verified
+--------------------
+
+* No VESA conformance streams are available. The decoder is checked only against our model and its encoder, and compliance with the VESA bit stream is not claimed.
+* The SRAM models are typical-only, so the read path timing, the macro hold margins and the IR figures that rest on them are estimates.
+* The Murphi models run at their smallest size, and larger configurations are covered only by the testbench.
+
+Decoding process
+----------------
+
+Each tile decodes one slice column: slices 80 pixels wide and slice_height lines tall, RGB 4:4:4 at 8 bits per component, coded at 6 bits per pixel. This section restates the slice decoding process that the decoder, the reference model and its encoder implement. It follows the structure of DSC 1.2 (substreams, DSU-VLC with size prediction, rate control by groups, flatness, MMAP, block prediction, midpoint prediction, indexed colour history, YCoCg-R), with the simplifications and bit fields given here. No VESA conformance stream is available to us, so compliance with the VESA bit stream is not claimed or tested. The model is the reference for every case below.
+
+Slice data
+~~~~~~~~~~
+
+A slice is slice_height chunks of 480 bits, one per line, stored back to back, so a slice holds slice_height x 480 bits and slice row r starts at stream bit r x slice_height x 480 of the column frame. Because slice_height is a multiple of 8, every slice starts on a 256-bit word boundary (8 chunks are 15 words).
+
+The slice's bits are read as a sequence of 48-bit mux words, MSB first. Mux word m of a slice is slice bits 48m to 48m+47. A slice of slice_height lines holds slice_height x 10 mux words. Every read past the last of them returns 0. A slice never reads the data of the next slice, and each slice starts at its own first bit whatever the previous slice consumed.
+
+Groups and lines
+~~~~~~~~~~~~~~~~
+
+A line is coded as 27 groups of 3 pixels, x = 3g to 3g+2 for group g. The last group holds the line's pixels 78 and 79 and a padding pixel at x = 80. The padding pixel is decoded like any other (its syntax is present) and is kept in the decoder's line state, but is never output. Groups 4s to 4s+3 form supergroup s (s = 0 to 6; supergroup 6 has 3 groups).
+
+Each pixel is decoded in three components: Y (8 bits, 0 to 255), Co and Cg (9 bits, 0 to 511, with 256 standing for zero). The bit depth bd is 8 for Y and 9 for Co and Cg, and max_c = 2^bd - 1.
+
+Substreams
+~~~~~~~~~~
+
+Y, Co and Cg syntax is carried in three substreams, each a bit FIFO in the decoder with a fullness counted in bits. At the start of a slice the FIFOs are emptied and then filled with one mux word each, in the order Y, Co, Cg. The decoder then decodes one group at a time. After each group, for each substream in the order Y, Co, Cg, if its fullness is below 40 bits, the next mux word of the slice is appended to it. The largest group syntax of any substream is 38 bits, so the FIFO never runs short, and it never holds more than 87 bits. The FIFOs, the rate control state and the predicted sizes carry over from line to line within a slice.
+
+Group syntax
+~~~~~~~~~~~~
+
+The Y substream holds, for group g of line l of the slice:
+
+1. flat, 1 bit, only if g is the first group of a supergroup and flatness_enable is 1.
+2. bp, 1 bit, only if g is the first group of a supergroup s >= 1 and block_pred_enable is 1. If bp is 1, it is followed by vector, 3 bits, and the supergroup uses block prediction with distance vector + 3 (3 to 10).
+3. The Y prefix.
+4. Either three 5-bit ICH indices (when the prefix is the escape), or three Y residuals.
+
+The Co and Cg substreams each hold their prefix and three residuals, and nothing at all for a group that is coded in ICH mode.
+
+Quantization
+~~~~~~~~~~~~
+
+Each group has a quantization parameter qp from 0 to 15. If flat is 1, qp for that group is flatness_qp instead of the value from rate control. The quantization levels are qlevel_Y = qp / 2 (rounded down) and qlevel_C = (qp + 1) / 2 (rounded down), and the largest residual size of a component is max_size = bd - qlevel.
+
+Residual size prediction and the prefix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each component keeps last_size and last_qlevel, which are 0 at the slice start. The predicted size is
+
+    pred_size = clamp(last_size + last_qlevel - qlevel, 0, max_size)
+
+The prefix is a unary code of a value u: u one bits, then a zero bit, except that a u equal to the component's cap has no zero bit. The cap is max_size - pred_size + 1 for Y and max_size - pred_size for Co and Cg. The decoder counts leading ones up to the cap. For Co and Cg with a cap of 0 the prefix has no bits and u is 0.
+
+- For Y, u equal to the cap is the ICH escape. Otherwise size = pred_size + u.
+- For Co and Cg, size = pred_size + u.
+
+After the residuals are decoded, each component of a group that is not in ICH mode sets last_qlevel = qlevel and last_size to the required size of its three residuals: the smallest s such that each residual lies in -2^(s-1) to 2^(s-1) - 1, and 0 if all three are 0. The required size can be below the coded size, which lets the prediction fall again after a busy group.
+
+Residuals
+~~~~~~~~~
+
+A component has three residuals of size bits each, two's complement (size 0 means residual 0 and no bits). The dequantized residual is residual x 2^qlevel.
+
+Prediction and reconstruction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each component of each pixel in a group that is not in ICH mode is predicted by one of three methods, chosen per component:
+
+- Midpoint prediction, when size = max_size. P = 2^(bd-1).
+- Block prediction, when the supergroup has bp = 1. P = the reconstructed value of the same component at x - (vector + 3) on the current line.
+- MMAP otherwise. With a the reconstructed value at x - 1 on the current line, b the value at x on the previous line of the slice and c the value at x - 1 on the previous line: on the first line of the slice, P = a, or 2^(bd-1) at x = 0. On later lines, a and c are replaced by b at x = 0, and P = clamp(a + b - c, min(a, b), max(a, b)).
+
+The reconstructed value is clamp(P + residual x 2^qlevel, 0, max_c). Within a group, pixel x+1 uses the reconstruction of pixel x. The previous line holds all 81 positions of the line before, padding pixel included.
+
+Indexed colour history
+~~~~~~~~~~~~~~~~~~~~~~
+
+The history has 32 entries of (Y, Co, Cg). At the start of each line every entry is set to (0, 256, 256). After each group, whatever its mode, its three reconstructed pixels are pushed in at the front: entry 0 becomes pixel 3g+2, entry 1 pixel 3g+1, entry 2 pixel 3g, and the older entries move down by three, the last three being lost. In an ICH group, pixel i is the history entry named by index i, all three indices being read from the history as it was before the group.
+
+Rate control
+~~~~~~~~~~~~
+
+The rate control state is qp and fullness (bits, 0 to rc_model_size), which start at initial_qp and initial_fullness at the slice start. The budget is 18 bits for groups 0 to 25 and 12 bits for group 26, 480 bits a line. After each group, with bits the number of bits that the group took from all three substreams, flags included:
+
+1. fullness = clamp(fullness + bits - budget, 0, rc_model_size)
+2. range = the number of thresholds thresh[0..13] that are less than or equal to fullness (0 to 14)
+3. qp' = qp + 1 if bits - budget > tgt_offset_hi, qp - 1 if bits - budget < -tgt_offset_lo, otherwise qp. Here qp is the value that the group used, flatness_qp for a flat group.
+4. qp for the next group = clamp(qp', min_qp[range], max_qp[range]), taken in that order, so max_qp wins if the table has min_qp above max_qp.
+
+Colour conversion
+~~~~~~~~~~~~~~~~~
+
+With co = Co - 256 and cg = Cg - 256 as signed values, t = Y - (cg >> 1), G = cg + t, B = t - (co >> 1) and R = B + co, where >> is an arithmetic shift. Each of R, G and B is clamped to 0 to 255.
+
+Black and corrupt slices
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice row that buffer control marks black is not decoded, and its lines are written as black. A slice whose bits do not follow the encoder's rules (a double bit error, or a chunk damaged on the link) is still decoded by exactly the rules above, so every line of it ends after 27 groups and the next slice starts at its own first bit. Only that slice's lines are damaged.
+
+Throughput
+~~~~~~~~~~
+
+At PIXELS_PER_CYCLE = 3 the decoder takes one group a clk_qtr cycle, 27 cycles a line. At 2 it takes two cycles a group, 54 a line, and at 1 one cycle a pixel, 80 a line (the padding pixel costs no cycle of its own). The decoder waits while the mux words that it needs have not arrived in the rate buffer; the DECODE_CYCLES register reports the cycles from the first group to the last, waits included.
+
+What the encoder must do
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model's encoder makes every stream that the tests use. It runs the decoder's own state (prediction, history, rate control, substream requests) and picks the modes, residual sizes and values, so that the decoder reconstructs exactly what the encoder tracked. It keeps a slice within its slice_height x 10 mux words by limiting residual sizes and by quantizing harder when the slice runs short, and pads the rest of the slice with zeros. Its choices are free within these rules and are not part of the specification.
+
+Known limits of the coding
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The three substreams fetch up to three mux words ahead of their need, so an encoder that spends the 480 bits of every line exactly would run out of data at the end of a slice. The model's encoder keeps 240 bits of each slice unused. Because fullness is clamped at 0, rate control does not see that margin, and at the default parameter set qp stays low. This limits picture quality, not correctness.
+* Once a component's predicted size reaches max_size it is coded by midpoint prediction, and a value far from mid-range keeps the required size there. A flat white area at qp 2, for example, holds at 7 bits a sample until the line or the slice ends. The model's encoder avoids entering this state where it can.
+
