@@ -92,7 +92,151 @@ Every macro sits behind a wrapper (sram_frame, sram_twoclock). The simulation mo
 Buffer control
 --------------
 
-Each buffer keeps a sequence number, the count of its slice rows that are written, a complete flag and its own copy of the parameter set, taken when its frame started. The writer starts every frame in a buffer that is neither the one displayed nor the newest complete one. At each fsync_frame the reader shows the frame being written if it will stay a slice row ahead of the panel to its last row, and otherwise the newest complete frame or a repeat of the current one. Before each slice row it checks that the row is written and falls back to the newest complete frame if it is not. A line counts as written only once the chunk of column LAST_COLUMN has passed on the ring. Each tile samples this 3 x tile_column clk_fast cycles after the fsync pulse, which matches the ring delay to it, so all 24 tiles make the same decisions. Reads win over writes on the same buffer.
+Buffer control keeps the triple buffer of column frames. Buffers A, B and C (0, 1 and 2) each hold one column frame. At any time one buffer may be read for the panel (D), one holds the newest complete frame (N) and one is being written (W). Each buffer has its own entry in a small table:
+
+================= ==================================================================
+Field             Meaning
+================= ==================================================================
+in progress       The buffer holds the frame that is being sent on the ring.
+complete          Every line of the frame was counted and every word of this column was written.
+lines             Lines written, frozen when the frame is abandoned. Rows are lines / slice_height.
+sequence          Completed frames since reset at its completion, 1 to 255, wrapping from 255 to 1.
+parameter copy    The active parameter set when the frame started in this tile.
+================= ==================================================================
+
+After reset no buffer holds a frame, D and N are none and the panel shows black.
+
+The logic is split in two parts. A clk_fast part counts the global progress of the ring and takes the samples for every decision. A clk_half part holds the table, makes the decisions, writes the frame store and fetches slice rows for the decoder. The clk_fast part passes its results as a stream of events through a four-entry queue, and the clk_half part handles them strictly in order. Every tile therefore applies the same events in the same order, which is what keeps the columns of one panel frame together.
+
+Writer
+~~~~~~
+
+A frame of this column starts at the chunk of this column with the frame flag. Its frame start event comes from the end of that chunk on the ring and is handled in order with the other events:
+
+- W becomes the lowest buffer that is neither D nor N. With three buffers one is always free.
+- The active parameter set is copied into the buffer. frame_started goes high one cycle before the first copy, so that a commit in the same cycle as the copy is taken whole by the copy and any later geometry change is rejected.
+- A frame still in progress is abandoned and its line count stays frozen.
+
+The words of the frame are written at word addresses 0, 1, 2 and on, 15 words per 8 lines (2,025 words for 1,080 lines). The first word of a frame (queue_first) waits at the head of the write queue until its frame start has been handled. This is the only write stall besides a read on the same buffer. Because the first 256-bit word is complete 7 ring words before the end of its chunk, the wait is short. The unit simulation measured at most 5 clk_half cycles, and the arbitration model shows that up to 7 cycles are safe at the peak ingress rate. Words that belong to no started frame are dropped, as are words beyond the frame's size. For recovery after a reset in the middle of a chunk, a first word that sees no frame start within 31 cycles is dropped with the rest of its frame, and a frame start that sees no first word within 31 cycles lapses.
+
+A frame is complete when its line count reaches picture_height and every word of this column has been written. It then becomes N and takes the next sequence number. The completion event waits up to 63 clk_half cycles for the last words of this column. In the tile of column LAST_COLUMN these words trail the global count by a few cycles, and the wait keeps the order of events equal in every tile.
+
+Global progress
+~~~~~~~~~~~~~~~
+
+All tiles must agree on how much of a frame is written, so progress is counted from the ring and not from this column's own words:
+
+- The chunk of column 0 with the frame flag starts a frame globally (S). The frame in progress is frozen with its current line count, and the frame timer restarts at 0.
+- A chunk of column LAST_COLUMN counts one line as written. The one with the frame flag sets the count to 1 (line 0).
+- A line count that reaches a multiple of slice_height completes a row. The lines at that row (Λ) and the frame timer at that instant (T_L) are kept for the acceptance test.
+- After reset nothing is counted until the first S.
+
+The timer counts clk_fast cycles and saturates at 2^26 - 1 (45.6 ms). The fsync_line period P is counted in clk_fast cycles between the last two fsync_line pulses and saturates at 65,535. It counts as 0 until two pulses have been seen after reset.
+
+The frame geometry is taken from the active parameter set, which equals every copy because geometry commits are rejected once a frame has started. LAST_COLUMN can be committed at any time, but a change while frames are sent makes the tiles count lines differently, so it must only be changed while the source is idle.
+
+Aligned samples
+~~~~~~~~~~~~~~~
+
+fsync_frame and fsync_line reach every tile on the same clk_qtr edge, but the ring reaches tile k 3k clk_fast cycles after tile 0. Each fsync pulse is detected by its rising edge in clk_fast, and its sample is taken 3 x tile_column + 8 cycles later. Every tile then sees the same ring state in its sample. A sample and a ring event in the same cycle are ordered ring event first, in every tile.
+
+- An fsync_frame sample records the candidate (the buffer in progress), Λ, T_L and P, and starts the acceptance test.
+- The decision is applied 255 clk_fast cycles after the sample, as an event of its own. A frame start (S or this column's frame start) in between cancels the candidate. Without this, the tile of column 0 could restart its writer in the candidate's buffer before the decision and show the new frame while the other tiles show the old one.
+- An fsync_line sample carries the current line count for the row check.
+
+Acceptance test
+~~~~~~~~~~~~~~~
+
+At the decision the reader takes, in order:
+
+1. The frame in progress (read while written), if it is still the candidate, at least one row is written (Λ >= slice_height) and it is expected to stay a row ahead.
+2. N, if N exists and is not D.
+3. D again, if D exists.
+4. Black.
+
+With R rows a frame, L rows written, Tw = T_L / L the writer's mean row period and Tp = slice_height x P the panel's, a frame is expected to stay ahead when L x Tw + (R - 1) x Tp >= R x Tw. With lines in place of rows (Λ = L x slice_height) and the division removed, the test is::
+
+    Λ x (picture_height - slice_height) x P  >=  (picture_height - Λ) x T_L
+
+Both sides are in clk_fast cycles, which equals the same test in clk_half cycles. The left side is at most 1,080 x 1,072 x 65,535 and the right side at most 1,080 x (2^26 - 1), so 40 bits hold both. The three products are computed by a shift-and-add multiplier, one multiplier bit a cycle, in about 40 clk_half cycles. This is well inside the 255-cycle window.
+
+The test does not see the time since the last row. A writer that stalls after L good rows keeps passing it, so the reader takes it again at every panel frame and an underrun is counted each time.
+
+Row checks and fallback
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At the first fsync_line of slice row r, the reader checks D. Row r is read from D if D is complete or its line count is at least (r + 1) x slice_height. For the frame in progress the count is the one of this sample, otherwise the frozen count. If the check fails, an underrun is counted and row r and the rest of the panel frame come from N (D becomes N) if N exists and is not D, or are black. D keeps the fallback buffer for the rest of the panel frame, so the writer never takes it. Rows are independent DSC slices, so switching at a row boundary is safe.
+
+Lines after picture_height in a panel frame, and every line before the first decision after reset, are black.
+
+Decoder commands and fetch
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each fsync_line sample issues one line command. line_toggle flips and the fields change together, and they are held until the next command, at least 128 clk_qtr cycles later.
+
+================ ==================================================================
+Field            Value
+================ ==================================================================
+line_number      Line index within the panel frame, from 0 at the first fsync_line.
+line_first       First line of its slice row.
+line_black       The line shows black.
+line_entry_base  Rate buffer entry of the row's first word, r x E with E = 7.5 x slice_height.
+line_pps         Parameter copy of the buffer that the row is read from, or the active set for black lines.
+================ ==================================================================
+
+frame_restart is high for two clk_half cycles at the decision, so that the decoder sees it in exactly one clk_qtr cycle. Entry space starts at 0 again, and any fetch in progress stops.
+
+A row that is not black is fetched from its buffer at the row check, 15 words per 8 lines from word r x 15 x slice_height / 8. A word is read only when all of these hold:
+
+- no read was issued in the previous cycle,
+- this tile has written the word (its write count for the buffer is past the address), unless the buffer is not being written,
+- its four entries fit below rate_released + 128.
+
+read_tag_entry gives the word's first entry with every read. Black rows write no entries. The fetch relies on the decoder moving rate_released up to a slice's entry base when it starts the slice, also after black rows.
+
+Arbitration
+~~~~~~~~~~~
+
+Each buffer takes one access per clk_half cycle. The reader issues at most one read every second cycle, from a register, and a read and a write on one buffer in one cycle let the read win. The write then waits in the two-entry write queue. At the peak ingress rate of one word every 4 cycles, a write waits at most one cycle for a read, and the queue never holds more than two words as long as a frame's first word waits at most 7 cycles.
+
+Status
+~~~~~~
+
+frames_completed and underruns saturate at 65,535 and are cleared by rst only. newest_sequence is the sequence of N. shown_sequence is the sequence of D, set at the decision and at a fallback, and 0 for black. A frame read while it is written has no sequence yet, so it shows the number that it will get when it completes.
+
+Models
+~~~~~~
+
+We checked the protocol in Murphi with rumur. The message model passed before the RTL was written. The arbitration model was finished while the first RTL was being revised, and its findings went into that revision. Both models run with ``make`` in ``model/murphi``, on two threads, and the times below are from such a run.
+
+The message model has two tiles, one owning column 0 (its frame start is S itself) and one owning LAST_COLUMN (its frame start comes at any later point before the first row completes, or never if the frame is abandoned first). A frame has 3 slice rows. The source starts, completes rows, stalls, completes and abandons frames in any order. The sequencer sends fsync_frame, the decision and the first fsync_line of each row, and rst resets both tiles in the middle of anything while the source and the sequencer go on. The acceptance test is a free choice of the checker wherever at least one row is written. It checks:
+
+- ownership: the writer never starts in D or N, and never holds N,
+- data: no row is read before it is in the SRAM, frozen counts never exceed what was written, and no row is read from a buffer not written since reset,
+- order: the frame chosen at fsync_frame is never older than the last frame shown in the previous panel frame (a fallback within a panel frame may go back to N, by design),
+- agreement: in every row both tiles show the same frame or both show black,
+- messages: fsync_frame within a panel frame, a decision without a sample or a row out of order is an error,
+- deadlock.
+
+The arbitration model runs cycle by cycle at clk_half. It has the two-entry write queue with words at the peak rate or slower, frames of 4 words with a first word that waits up to 6 cycles for its frame start, the reader's one read every second cycle from a register with the written-word check, and a rate buffer window that opens and closes freely. It checks that the queue never overflows, that every word is written in order to its address, that a read and a write never meet on one buffer in one cycle, and that no queue head waits more than 7 cycles.
+
+================ ========== ============== ======= =======
+Model            States     Rules fired    Time    Result
+================ ========== ============== ======= =======
+buffer_messages  95,285     448,556        2 s     pass
+arbitration      3,412,361  25,103,916     61 s    pass
+================ ========== ============== ======= =======
+
+The models leave out the line timing and the arithmetic of the test, the counters and sequence numbers, commits and the parameter copies, more than two tiles, the event queue's latency (events are applied at once, in ring order) and the wait for this column's last words before completion. The arbitration model abstracts the reader's buffer choice to any buffer but the new frame's, and the buffer being written only after two of its words.
+
+Decisions made while modelling
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Events are handled in ring order in clk_half, and a frame's writer start is one of them. Otherwise a writer start in tile 0 could slip ahead of a decision sampled before it, and reuse the buffer that the decision takes.
+- The first word of a frame waits for its frame start, which the arbitration model bounds at 7 cycles. With the start handled 7 cycles after the first word arrives, the third word of the frame overflows the queue.
+- A frame start between the sample and the decision cancels the candidate. The first run of the message model found tile 0 accepting its new frame in the reused buffer while the other tile refused.
+- The global frame start is the frame chunk of column 0, not of LAST_COLUMN, so that every tile freezes the old frame before any tile reuses its buffer.
+- Completion waits for this column's words, so that N changes at the same point of the event order in every tile.
 
 Clocks
 ------

@@ -14,8 +14,8 @@ module clock_reset (
     output clk_qtr,
     output ring_clk,
     output reg rst_fast,
-    output     rst_half,
-    output     rst_qtr,
+    output reg rst_half,
+    output reg rst_qtr,
     output rst_ring,
     output tap_enable
 );
@@ -31,10 +31,6 @@ module clock_reset (
     reg       rst_n_registered;
     reg [1:0] divider;
     reg [5:0] release_count;
-    reg       clocks_stopped;
-    reg       clocks_stopped_delayed;
-    reg       rst_half_register;
-    reg       rst_qtr_register;
 
     // ROOT CLOCK
     clock_mux u_mux_fast (
@@ -86,26 +82,18 @@ module clock_reset (
         rst_fast <= !rst_n || (release_count < RELEASE_FAST);
     end
 
-    // While rst_n is low these two clocks are stopped, so their own reset
-    // registers still hold the level from before. A clk_fast register covers
-    // the first divided edge after the restart. It is taken one cycle late so
-    // that a zero-delay simulation, which clocks the divided domains a delta
-    // after clk_fast, sees the same level as the silicon.
-    always @(posedge clk_fast) begin
-        clocks_stopped <= !rst_n_registered;
-        clocks_stopped_delayed <= clocks_stopped;
-    end
-
+    // While rst_n is low these two clocks are stopped, so their first edge
+    // after the restart still sees the level held from before. Both domains
+    // are in reset from their second edge on. Holding them from the first edge
+    // would need a clk_fast register on both reset trees, a 680 ps path to
+    // every divided-domain flop.
     always @(posedge clk_half) begin
-        rst_half_register <= !rst_n_registered || (release_count < RELEASE_HALF);
+        rst_half <= !rst_n_registered || (release_count < RELEASE_HALF);
     end
 
     always @(posedge clk_qtr) begin
-        rst_qtr_register <= !rst_n_registered || (release_count < RELEASE_QTR);
+        rst_qtr <= !rst_n_registered || (release_count < RELEASE_QTR);
     end
-
-    assign rst_half = rst_half_register || clocks_stopped_delayed;
-    assign rst_qtr = rst_qtr_register || clocks_stopped_delayed;
 
     assign tap_enable = !rst_fast;
 
