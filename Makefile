@@ -1,0 +1,169 @@
+TOP   := tiree_frc
+BUILD := build
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := all
+
+.NOTPARALLEL:
+.DELETE_ON_ERROR:
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+# KIT
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+
+# LVT comes first, so flops and clock cells are taken from it.
+VT_ORDER   := LVT RVT SLVT
+SLOW_LIBS  := $(foreach vt,$(VT_ORDER),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+MACROS     := fakeram7_2048x39 fakeregfile_128x64
+MACRO_LIBS := $(MACROS:%=$(LIB_DIR)/%.lib)
+TECH_LEF   := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS  := $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(MACROS:%=$(LEF_DIR)/%.lef)
+LEF_FILES  := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# DFFHQx4 has no scan twin, SDF* come in only by the scan swap, and flops stay LVT.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
+
+# DESIGN
+RTL_FILES   ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
+RTL_HEADERS ?= $(sort $(wildcard rtl/*.vh))
+RTL_INCLUDE ?= rtl
+SDC_FUNC    ?= constraints/func.sdc
+SIGNOFF_DIR ?= /opt/signoff
+
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR  := $(BUILD)/flow
+STAMPS    := $(BUILD)/stamps
+NETLIST   := $(SYNTH_DIR)/$(TOP).v
+PICTURE   := doc/images/placement.png
+
+export TOP PLATFORM_DIR SLOW_LIBS MACRO_LIBS LEF_FILES DONT_USE RTL_FILES RTL_INCLUDE
+export SYNTH_DIR SYNTH_THREADS FLOW_DIR NETLIST SDC_FUNC SIGNOFF_DIR
+
+.PHONY: all synth floorplan pdn scan-swap place cts-trial picture check-floorplan early eqcheck model versions clean FORCE
+
+all: place cts-trial picture check-floorplan
+
+# CONTENT STAMPS
+# A stamp is the hash of its inputs' contents and settings. It is rewritten only when that hash
+# changes, so a stage reruns on a changed input and never on a touched one. Each layout stage
+# hashes only the sections of flow/settings.tcl that it reads (headings in capitals), so that a
+# change of, say, the placement density restarts the flow at placement.
+FLOW_SETTINGS   := flow/settings.tcl
+COMMON_SECTIONS := KIT|SESSION|REPORTS
+
+settings_sections = awk -v want='$(COMMON_SECTIONS)|$(1)' \
+  'BEGIN { split(want, names, "|"); for (i in names) wanted[names[i]] = 1 } \
+   /^\# [A-Z][A-Z -]*$$$$/ { keep = (substr($$$$0, 3) in wanted) } keep' $(FLOW_SETTINGS)
+
+define stamp
+$(STAMPS)/$(1): FORCE | $(4)
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); echo '$(3)'; $(if $(5),$(call settings_sections,$(5));) } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
+endef
+
+$(eval $(call stamp,synth,$(RTL_FILES) $(RTL_HEADERS) $(SDC_FUNC) $(SYNTH_SCRIPT),$(SYNTH_CMD) $(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE)))
+$(eval $(call stamp,floorplan,$(NETLIST) $(SDC_FUNC) flow/floorplan.tcl flow/macros.tcl,$(PNR_CMD) $(LEF_FILES),$(NETLIST),OUTLINE|KEEP-OUT|MACROS|PINS|ROUTING))
+$(eval $(call stamp,pdn,$(FLOW_DIR)/1_floorplan.odb flow/pdn.tcl,$(PNR_CMD),$(FLOW_DIR)/1_floorplan.odb,POWER))
+$(eval $(call stamp,scan_swap,$(FLOW_DIR)/2_pdn.odb flow/scan_swap.tcl,$(PNR_CMD),$(FLOW_DIR)/2_pdn.odb,SCAN))
+$(eval $(call stamp,place,$(FLOW_DIR)/3_scan_swap.odb $(SDC_FUNC) flow/place.tcl flow/scan_stitch.tcl,$(PNR_CMD),$(FLOW_DIR)/3_scan_swap.odb,ROUTING|PLACEMENT))
+$(eval $(call stamp,cts_trial,$(FLOW_DIR)/4_place.odb $(SDC_FUNC) flow/cts_trial.tcl,$(PNR_CMD),$(FLOW_DIR)/4_place.odb,ROUTING|CLOCK TREE TRIAL))
+$(eval $(call stamp,picture,$(FLOW_DIR)/4_place.def flow/picture.tcl,$(VIEWER_CMD) $(LEF_FILES) resize 50% colors 32,$(FLOW_DIR)/4_place.odb))
+
+# SYNTHESIS
+synth: $(NETLIST)
+
+$(NETLIST): $(STAMPS)/synth
+	@mkdir -p $(SYNTH_DIR)
+	@test -f $(SDC_FUNC) || { echo "missing constraints $(SDC_FUNC)"; exit 1; }
+	$(SYNTH_CMD) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# LAYOUT
+# Each stage reads the database of the stage before it and writes its own .odb and .def.
+define stage
+$(FLOW_DIR)/$(1).odb: $(STAMPS)/$(2)
+	@mkdir -p $(FLOW_DIR)
+	$(PNR_CMD) -log $(FLOW_DIR)/$(1).log flow/$(3).tcl
+endef
+
+$(eval $(call stage,1_floorplan,floorplan,floorplan))
+$(eval $(call stage,2_pdn,pdn,pdn))
+$(eval $(call stage,3_scan_swap,scan_swap,scan_swap))
+$(eval $(call stage,4_place,place,place))
+$(eval $(call stage,5_cts_trial,cts_trial,cts_trial))
+
+$(FLOW_DIR)/4_place.def $(FLOW_DIR)/4_place.v $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/4_place.odb
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+pdn:       $(FLOW_DIR)/2_pdn.odb
+scan-swap: $(FLOW_DIR)/3_scan_swap.odb
+place:     $(FLOW_DIR)/4_place.odb
+cts-trial: $(FLOW_DIR)/5_cts_trial.odb
+
+# PICTURE
+# The place-and-route tool draws no pictures, so the open OpenROAD reads the placed DEF.
+VIEWER     ?= openroad
+VIEWER_CMD  = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit -threads 1
+
+picture: $(PICTURE)
+
+$(PICTURE): $(STAMPS)/picture
+	@mkdir -p $(dir $@)
+	PICTURE=$(FLOW_DIR)/placement_full.png $(VIEWER_CMD) -log $(FLOW_DIR)/picture.log flow/picture.tcl
+	convert $(FLOW_DIR)/placement_full.png -resize 50% -colors 32 $@
+
+# CHECKS
+# The floorplan check runs on every call, since it judges the database as it stands.
+# CHECK_DB=FILE points it at another database.
+CHECK_DB ?= $(FLOW_DIR)/4_place.odb
+
+check-floorplan: $(FLOW_DIR)/4_place.odb
+	CHECK_DB=$(CHECK_DB) $(PNR_CMD) -log $(FLOW_DIR)/check_floorplan.log scripts/check_floorplan.tcl
+
+SIGNOFF     ?= signoff
+EARLY_DIR   := $(BUILD)/signoff-early
+
+early: $(FLOW_DIR)/4_place.def
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW_DIR)/4_place.def --out $(EARLY_DIR)
+
+# EQUIVALENCE
+# The checker refuses paths through symbolic links and inputs in its working folder, so the job
+# runs in the real build folder with its inputs one folder below. The synthesized netlist is the
+# default; EQ_NETLIST=build/flow/4_place.v proves the placed one.
+EQ_DIR     := $(BUILD)/eqcheck
+EQ_NETLIST ?= $(NETLIST)
+EQ_LIBS     = $(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)'))
+space      := $(subst ,, )
+comma      := ,
+
+eqcheck: $(EQ_NETLIST)
+	mkdir -p $(EQ_DIR)/in
+	real=$$(realpath $(EQ_DIR)) && test -n "$$real" && \
+	rm -rf "$$real"/in/* "$$real"/report.json "$$real"/eqcheck.log && \
+	cp $(EQ_NETLIST) "$$real"/in/netlist.v && \
+	cp -r $(SYNTH_DIR)/stages "$$real"/in/stages && \
+	$(REFERENCE_CMD) --top $(TOP) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) -I $(abspath $(RTL_INCLUDE)) \
+	  -o "$$real"/in/reference.v --findings "$$real"/in/findings.txt $(abspath $(RTL_FILES)) && \
+	sed -e "s|@LIBS@|$(EQ_LIBS)|" -e 's|@WALL@|$(EQCHECK_WALL)|' -e 's|@THREADS@|$(EQCHECK_THREADS)|' \
+	  $(EQCHECK_JOB) > "$$real"/job.yaml && \
+	cd "$$real" && $(EQCHECK_CMD) job.yaml
+
+# MODEL
+model:
+	$(MAKE) -C model/murphi
+
+versions:
+	@$(SYNTH_VERSION); $(PNR_VERSION); $(SIM_VERSION); $(EQCHECK_VERSION)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(EARLY_DIR) $(EQ_DIR)
+
+# OWN SIMULATION CHECKS
+include tools/checks.mk
+include tools/scan.mk
