@@ -19,12 +19,22 @@ LEF_DIR      := $(PLATFORM_DIR)/lef
 # LVT comes first, so flops and clock cells are taken from it.
 VT_ORDER   := LVT RVT SLVT
 SLOW_LIBS  := $(foreach vt,$(VT_ORDER),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+# The FF views of the same releases. A newer SIMPLE_RVT_FF release lies beside them and is not read.
+FAST_LIBS  := $(subst _SS_,_FF_,$(SLOW_LIBS))
 MACROS     := fakeram7_2048x39 fakeregfile_128x64
 MACRO_LIBS := $(MACROS:%=$(LIB_DIR)/%.lib)
 TECH_LEF   := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS  := $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS := $(MACROS:%=$(LEF_DIR)/%.lef)
 LEF_FILES  := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# The stream is merged by KLayout with the kit's layer map. The kit ships no layout for its fake
+# memories, which stay empty cells.
+KLAYOUT         ?= klayout
+KLAYOUT_CMD      = $(KLAYOUT) -zz -r flow/gds.py
+KLAYOUT_TECH    := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS        := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := ^fake.*
 
 # DFFHQx4 has no scan twin, SDF* come in only by the scan swap, and flops stay LVT.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
@@ -34,6 +44,7 @@ RTL_FILES   ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
 RTL_HEADERS ?= $(sort $(wildcard rtl/*.vh))
 RTL_INCLUDE ?= rtl
 SDC_FUNC    ?= constraints/func.sdc
+SDC_SHIFT   ?= constraints/shift.sdc
 SIGNOFF_DIR ?= /opt/signoff
 
 SYNTH_DIR := $(BUILD)/synth
@@ -42,10 +53,11 @@ STAMPS    := $(BUILD)/stamps
 NETLIST   := $(SYNTH_DIR)/$(TOP).v
 PICTURE   := doc/images/placement.png
 
-export TOP PLATFORM_DIR SLOW_LIBS MACRO_LIBS LEF_FILES DONT_USE RTL_FILES RTL_INCLUDE
-export SYNTH_DIR SYNTH_THREADS FLOW_DIR NETLIST SDC_FUNC SIGNOFF_DIR
+export TOP PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_LIBS LEF_FILES DONT_USE RTL_FILES RTL_INCLUDE
+export SYNTH_DIR SYNTH_THREADS FLOW_DIR NETLIST SDC_FUNC SDC_SHIFT SIGNOFF_DIR CTS_TOOL_ARGS
 
-.PHONY: all synth floorplan pdn scan-swap place cts-trial picture check-floorplan early eqcheck model versions clean FORCE
+.PHONY: all synth floorplan pdn scan-swap place cts-trial cts route eco final gds power-sources picture \
+  check-floorplan early eqcheck model versions clean FORCE
 
 all: place cts-trial picture check-floorplan
 
@@ -74,6 +86,12 @@ $(eval $(call stamp,pdn,$(FLOW_DIR)/1_floorplan.odb flow/pdn.tcl,$(PNR_CMD),$(FL
 $(eval $(call stamp,scan_swap,$(FLOW_DIR)/2_pdn.odb flow/scan_swap.tcl,$(PNR_CMD),$(FLOW_DIR)/2_pdn.odb,SCAN))
 $(eval $(call stamp,place,$(FLOW_DIR)/3_scan_swap.odb $(SDC_FUNC) flow/place.tcl flow/scan_stitch.tcl,$(PNR_CMD),$(FLOW_DIR)/3_scan_swap.odb,ROUTING|PLACEMENT))
 $(eval $(call stamp,cts_trial,$(FLOW_DIR)/4_place.odb $(SDC_FUNC) flow/cts_trial.tcl,$(PNR_CMD),$(FLOW_DIR)/4_place.odb,ROUTING|CLOCK TREE TRIAL))
+$(eval $(call stamp,cts,$(FLOW_DIR)/4_place.odb $(SDC_FUNC) $(SDC_SHIFT) flow/cts.tcl,$(PNR_CMD) $(FAST_LIBS) $(CTS_TOOL_ARGS),$(FLOW_DIR)/4_place.odb,ROUTING|CLOCK TREE TRIAL|CORNERS|CLOCK TREE))
+$(eval $(call stamp,route_global,$(FLOW_DIR)/5_cts.odb $(SDC_FUNC) $(SDC_SHIFT) flow/route_global.tcl,$(PNR_CMD) $(FAST_LIBS),$(FLOW_DIR)/5_cts.odb,ROUTING|SCAN|CLOCK TREE TRIAL|CORNERS|CLOCK TREE|GLOBAL ROUTE))
+$(eval $(call stamp,route_detail,$(FLOW_DIR)/6_grt.odb $(SDC_FUNC) flow/route_detail.tcl,$(PNR_CMD) $(FAST_LIBS),$(FLOW_DIR)/6_grt.odb,ROUTING|CLOCK TREE TRIAL|CORNERS|DETAILED ROUTE))
+$(eval $(call stamp,eco,$(FLOW_DIR)/7_drt.odb $(FLOW_DIR)/7_drt.spef $(SDC_FUNC) flow/eco.tcl,$(PNR_CMD) $(FAST_LIBS),$(FLOW_DIR)/7_drt.odb,ROUTING|CLOCK TREE TRIAL|CORNERS|DETAILED ROUTE|ECO))
+$(eval $(call stamp,final,$(FLOW_DIR)/8_eco.odb $(SDC_FUNC) $(SDC_SHIFT) flow/finish.tcl,$(PNR_CMD) $(FAST_LIBS),$(FLOW_DIR)/8_eco.odb,ROUTING|POWER|CLOCK TREE TRIAL|CORNERS|DETAILED ROUTE|FINISH))
+$(eval $(call stamp,gds,$(FLOW_DIR)/9_final.def flow/gds.py $(CELL_GDS) $(KLAYOUT_TECH),$(KLAYOUT_CMD) $(LEF_FILES) $(GDS_ALLOW_EMPTY),$(FLOW_DIR)/9_final.odb))
 $(eval $(call stamp,picture,$(FLOW_DIR)/4_place.def flow/picture.tcl,$(VIEWER_CMD) $(LEF_FILES) resize 50% colors 32,$(FLOW_DIR)/4_place.odb))
 
 # SYNTHESIS
@@ -97,14 +115,37 @@ $(eval $(call stage,2_pdn,pdn,pdn))
 $(eval $(call stage,3_scan_swap,scan_swap,scan_swap))
 $(eval $(call stage,4_place,place,place))
 $(eval $(call stage,5_cts_trial,cts_trial,cts_trial))
+$(eval $(call stage,5_cts,cts,cts))
+$(eval $(call stage,6_grt,route_global,route_global))
+$(eval $(call stage,7_drt,route_detail,route_detail))
+$(eval $(call stage,8_eco,eco,eco))
+$(eval $(call stage,9_final,final,finish))
 
 $(FLOW_DIR)/4_place.def $(FLOW_DIR)/4_place.v $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/4_place.odb
+$(FLOW_DIR)/7_drt.spef: $(FLOW_DIR)/7_drt.odb
+$(FLOW_DIR)/9_final.def $(FLOW_DIR)/9_final.v: $(FLOW_DIR)/9_final.odb
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn:       $(FLOW_DIR)/2_pdn.odb
 scan-swap: $(FLOW_DIR)/3_scan_swap.odb
 place:     $(FLOW_DIR)/4_place.odb
 cts-trial: $(FLOW_DIR)/5_cts_trial.odb
+cts:       $(FLOW_DIR)/5_cts.odb
+route:     $(FLOW_DIR)/7_drt.odb
+eco:       $(FLOW_DIR)/8_eco.odb
+final:     $(FLOW_DIR)/9_final.odb
+gds:       $(FLOW_DIR)/9_final.gds
+
+# GDS
+$(FLOW_DIR)/9_final.gds: $(STAMPS)/gds
+	GDS_DEF=$(FLOW_DIR)/9_final.def GDS_OUT=$@ KLAYOUT_TECH=$(KLAYOUT_TECH) CELL_GDS="$(CELL_GDS)" \
+	  GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT_CMD) 2>&1 | tee $(FLOW_DIR)/gds.log
+
+# POWER SOURCES
+# The bump points that the IR check feeds each rail from, read off the grid. The file is committed.
+
+power-sources: $(FLOW_DIR)/2_pdn.odb
+	$(PNR_CMD) -log $(FLOW_DIR)/power_sources.log scripts/power_sources.tcl
 
 # PICTURE
 # The place-and-route tool draws no pictures, so the open OpenROAD reads the placed DEF.
@@ -167,3 +208,4 @@ clean:
 # OWN SIMULATION CHECKS
 include tools/checks.mk
 include tools/scan.mk
+include mk/checks_signoff.mk

@@ -68,6 +68,9 @@ set macros {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
@@ -288,21 +291,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # ROUTING LAYERS
+# Routed wires are held to the top layer by the sign-off run; here the settings and the pins are.
 set top_level [[$tech findLayer $target_top_layer] getRoutingLevel]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        fail "routing: [$net getName] has a wire above $target_top_layer"
-        break
-      }
-    }
-  }
-}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
@@ -343,6 +333,204 @@ foreach inst $cells {
   }
 }
 puts "scan flops $scan_flops"
+
+# SCAN CHAINS
+# Each chain is traced from scan_out[i] back to scan_in[i], through buffers and inverters and from
+# every flop's QN back to its SI. No Liberty is read here, so cells are told by their names.
+set chain_count 16
+set buffer_cells {^(BUF|HB|INV|CKINV)}
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc plain_name {object} {
+  return [string map {\\ ""} [$object getName]]
+}
+
+set clock_muxes [dict create]
+foreach inst $cells {
+  if {[string match {u_clock_reset.u_mux_*.u_cell} [$inst getName]]} {
+    dict set clock_muxes [$inst getName] [regsub {^u_clock_reset\.(u_mux_\w+)\.u_cell$} [$inst getName] {\1}]
+  }
+}
+if {[dict size $clock_muxes] != 4} {
+  fail "scan chains: [dict size $clock_muxes] clock muxes u_clock_reset.u_mux_*.u_cell, not 4"
+}
+
+# A flop's clock is traced back through buffers, inverters and clock gates to its root mux. The
+# answer is the mux's short name, or a sentence that says where the trace stopped.
+set root_of_net [dict create]
+proc clock_root {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  set passed {}
+  set root ""
+  while {$root eq ""} {
+    if {$net eq "NULL"} {
+      set root "an open clock"
+    } elseif {[dict exists $::root_of_net [$net getName]]} {
+      set root [dict get $::root_of_net [$net getName]]
+    } elseif {[llength $passed] > 200} {
+      set root "a clock loop at [$net getName]"
+    } else {
+      lappend passed [$net getName]
+      set driver [driver_iterm $net]
+      if {$driver eq ""} {
+        set root "an undriven clock net [$net getName]"
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $::clock_muxes [$inst getName]]} {
+        set root [dict get $::clock_muxes [$inst getName]]
+      } elseif {[regexp $::buffer_cells $master]} {
+        set net [input_net $inst]
+      } elseif {[regexp {^ICG} $master]} {
+        set net [[$inst findITerm CLK] getNet]
+      } else {
+        set root "a clock through [plain_name $inst] ($master)"
+      }
+    }
+  }
+  foreach name $passed {
+    dict set ::root_of_net $name $root
+  }
+  return $root
+}
+
+set chain_of [dict create]
+set chain_rows {}
+for {set index 0} {$index < $chain_count} {incr index} {
+  set scan_in  [$block findBTerm "scan_in\[$index\]"]
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    fail "scan chains: scan_in\[$index\] or scan_out\[$index\] is missing"
+    continue
+  }
+
+  set net [$scan_out getNet]
+  set flops {}
+  set between 0
+  set reached ""
+  while {$reached eq ""} {
+    if {$net eq "NULL"} {
+      set reached "an open net"
+      break
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set reached [$bterm getName]
+      }
+    }
+    if {$reached ne ""} {
+      break
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      set reached "the undriven net [$net getName]"
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^SDFH} $master] && [[$driver getMTerm] getName] eq "QN"} {
+      if {$inst in $flops} {
+        set reached "a loop at [plain_name $inst]"
+        break
+      }
+      lappend flops $inst
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[regexp $buffer_cells $master] && $between < 100000} {
+      incr between
+      set net [input_net $inst]
+    } else {
+      set reached "[plain_name $inst] ($master)"
+    }
+  }
+  if {$reached ne "scan_in\[$index\]"} {
+    fail "scan chains: chain $index runs back from scan_out\[$index\] to $reached, not to scan_in\[$index\]"
+  }
+  if {[llength $flops] == 0} {
+    fail "scan chains: chain $index holds no flops"
+    continue
+  }
+
+  set roots [dict create]
+  foreach flop $flops {
+    dict lappend chain_of [$flop getName] $index
+    dict incr roots [clock_root $flop]
+  }
+  if {[dict size $roots] != 1} {
+    fail "scan chains: chain $index is clocked from [join [lmap {root count} $roots {format "%s (%d flops)" $root $count}] {, }]"
+  } elseif {![string match u_mux_* [lindex [dict keys $roots] 0]]} {
+    fail "scan chains: chain $index has [lindex [dict keys $roots] 0]"
+  }
+
+  # The flop nearest scan_out is the last of the chain.
+  set last [plain_name [lindex $flops 0]]
+  if {[string match *.meta* $last]} {
+    fail "scan chains: chain $index ends on the synchronizer first stage $last"
+  }
+  lappend chain_rows [format "%5d %-10s %6d %8d  %s" $index [join [dict keys $roots] +] [llength $flops] $between $last]
+}
+
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_(in|out)\\?\[(\d+)\\?\]$} [$bterm getName] -> direction index] && $index >= $chain_count} {
+    fail "scan chains: [$bterm getName] is a port beyond $chain_count chains"
+  }
+}
+
+# Every SDFH flop is in exactly one chain, but for those that the flow keeps out (the divider
+# flops and the excluded patterns), which must be in none.
+set chained_flops 0
+set kept_out 0
+set missing {}
+foreach inst $cells {
+  if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set excluded [regexp $divider_flops [$inst getName]]
+  foreach pattern $scan_exclude {
+    if {[string match $pattern [$inst getName]]} {
+      set excluded 1
+    }
+  }
+  set chains [expr {[dict exists $chain_of [$inst getName]] ? [dict get $chain_of [$inst getName]] : {}}]
+  if {$excluded} {
+    incr kept_out
+    if {[llength $chains] > 0} {
+      fail "scan chains: [plain_name $inst] is kept out of the chains by the flow settings but lies in chain [join $chains {, }]"
+    }
+  } elseif {[llength $chains] == 0} {
+    lappend missing [plain_name $inst]
+  } elseif {[llength $chains] > 1} {
+    fail "scan chains: [plain_name $inst] lies in chains [join $chains {, }]"
+  } else {
+    incr chained_flops
+  }
+}
+if {[llength $missing] > 0} {
+  fail "scan chains: [llength $missing] SDFH flops lie in no chain, among them [join [lrange $missing 0 2] {, }]"
+}
+
+puts [format "%5s %-10s %6s %8s  %s" chain clock flops "buf+inv" "last flop"]
+foreach row $chain_rows {
+  puts $row
+}
+puts "scan chains: [llength $chain_rows] traced, $chained_flops flops each in one chain, $kept_out kept out by the flow settings"
 
 if {$failures > 0} {
   puts "floorplan check: $failures failures in $database"

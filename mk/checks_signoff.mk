@@ -1,0 +1,54 @@
+# SIGN-OFF SCRIPTS
+# Own checks on the final layout that the sign-off command does not make. Each writes its figures
+# to build/reports/NAME.txt and the session log beside it.
+REPORT_DIR     ?= $(BUILD)/reports
+FINAL_DB       ?= $(FLOW_DIR)/9_final.odb
+FINAL_SPEF     ?= $(FLOW_DIR)/9_final.spef
+REPORT_TIMEOUT ?= 1800
+
+.PHONY: report-clocks report-domains report-cells signoff-scripts
+
+# Runs scripts/$(1).tcl once for each corner in $(2), each in a session of its own. A session
+# that ends without its verdict line gets a CHECK FAIL line and the end of its log.
+define run_report
+	@mkdir -p $(REPORT_DIR)
+	@rm -f $(REPORT_DIR)/$(1).txt
+	@failed=""; \
+	for corner in $(2); do \
+	  log=$(REPORT_DIR)/$(1)_$$corner.log; lines=0; rc=0; \
+	  test -f $(REPORT_DIR)/$(1).txt && lines=$$(wc -l < $(REPORT_DIR)/$(1).txt); \
+	  CHECK_CORNER=$$corner CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) CHECK_REPORT=$(REPORT_DIR)/$(1).txt \
+	    timeout $(REPORT_TIMEOUT) $(PNR_CMD) -log $$log scripts/$(1).tcl > /dev/null 2>&1 || rc=$$?; \
+	  if [ $$rc -ne 0 ]; then failed="$$failed $$corner"; fi; \
+	  if ! tail -n +$$((lines + 1)) $(REPORT_DIR)/$(1).txt 2>/dev/null | grep -q '^CHECK '; then \
+	    { echo "CHECK FAIL ($$corner session ended with exit $$rc before its verdict, log $$log)"; \
+	      tail -n 5 $$log 2>/dev/null | sed 's/^/    /'; } >> $(REPORT_DIR)/$(1).txt; \
+	  fi; \
+	done; \
+	cat $(REPORT_DIR)/$(1).txt; \
+	if [ -n "$$failed" ]; then echo "$@: CHECK FAIL ($${failed# })" | tee -a $(REPORT_DIR)/$(1).txt; exit 1; fi; \
+	echo "$@: CHECK PASS" | tee -a $(REPORT_DIR)/$(1).txt
+endef
+
+report-clocks:
+	$(call run_report,report_clocks,ss ff)
+
+report-domains:
+	$(call run_report,report_domains,ss ff)
+
+report-cells:
+	$(call run_report,report_cells,final)
+
+# The floorplan check is run here without its make target, whose prerequisite would rebuild the
+# placed stage whenever a flow input has changed.
+signoff-scripts:
+	@failed=""; \
+	for target in report-clocks report-domains report-cells; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	mkdir -p $(REPORT_DIR); \
+	CHECK_DB=$(FINAL_DB) timeout $(REPORT_TIMEOUT) $(PNR_CMD) -log $(REPORT_DIR)/check_floorplan.log \
+	  scripts/check_floorplan.tcl > /dev/null 2>&1 || failed="$$failed check-floorplan"; \
+	cat $(REPORT_DIR)/check_floorplan.log 2>/dev/null || true; \
+	if [ -n "$$failed" ]; then echo "signoff-scripts: CHECK FAIL ($${failed# })"; exit 1; fi; \
+	echo "signoff-scripts: CHECK PASS"
