@@ -76,7 +76,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=columns",
+      "+test=replay",
+      "+test=params",
+      "+test=geometry",
+      "+test=ecc",
+      "+test=registers",
+      "+test=reset_traffic",
+      "+test=reset_min +seed=1",
+      "+test=reset_min +seed=2",
+      "+test=reset_min +seed=3"
     ]
   },
   "spec": "doc/spec.rst",

@@ -188,7 +188,7 @@ frame_restart is high for two clk_half cycles at the decision, so that the decod
 
 A row that is not black is fetched from its buffer at the row check, 15 words per 8 lines from word r x 15 x slice_height / 8. A word is read only when all of these hold:
 
-- no read was issued in the previous cycle,
+- no read was issued in the previous three cycles, because the read path writes the four entries of a word in four cycles,
 - this tile has written the word (its write count for the buffer is past the address), unless the buffer is not being written,
 - its four entries fit below rate_released + 128.
 

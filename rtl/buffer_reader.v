@@ -23,11 +23,13 @@ module buffer_reader (
     reg [10:0] address;
     reg [10:0] remaining;
     reg [12:0] entry;
+    reg [1:0]  spacing;
 
     // ISSUE CONDITIONS
+    // The read path writes a word's four entries in four cycles, so reads are four cycles apart.
     wire written = ~(writing & (write_target == buffer)) | (write_count > address);
     wire fits = ({1'b0, entry} + 14'd4) <= ({1'b0, rate_released} + 14'd128);
-    wire issue = active & (remaining != 11'd0) & ~store_read & written & fits;
+    wire issue = active & (remaining != 11'd0) & (spacing == 2'd0) & written & fits;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -49,6 +51,15 @@ module buffer_reader (
             remaining <= remaining - 11'd1;
             entry <= entry + 13'd4;
         end
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            spacing <= 2'd0;
+        else if (issue)
+            spacing <= 2'd3;
+        else if (spacing != 2'd0)
+            spacing <= spacing - 2'd1;
     end
 
     always @(posedge clk) begin
