@@ -2414,6 +2414,10 @@ module tiree_frc_tb;
       // single error armed in the middle of a frame write
       start = plan_write(ing_next_slot() + 64, 0, 23, ring_line_cycles(), 8, 1'b0);
       write_lines(0, 11, start, ring_line_cycles(), 1'b1, SHORT_C, 0);
+      // write_lines only queues the words. Arm once line 8 is on the ring,
+      // because an earlier arm puts the error into the frame's first word
+      // while model_w still names the previous frame's buffer.
+      until_cycle(start + 8 * ring_line_cycles());
       reg_write(R_ECC_INJECT, 32'h8000_0130);
       buf_inject[model_w] = 1;
       buf_inject_row[model_w] = -1;
