@@ -430,6 +430,7 @@ module tiree_frc_tb;
   int guard_buffer = -1;
   int model_pending_inject = 0;
   int model_pending_inject_row = 0;
+  bit model_ecc_exact = 1'b0;
   int panel_sh = 8;
   int panel_kind [MAX_ROWS];
   int panel_source [MAX_ROWS];
@@ -441,8 +442,8 @@ module tiree_frc_tb;
   logic [31:0] buf_pps [3][16];
   bit buf_pps_known [3];
   int buf_source [3][MAX_ROWS];
-  int buf_inject [3];
-  int buf_inject_row [3];
+  int buf_single [3][MAX_ROWS];          // injected words per slice row, one error each
+  int buf_double [3][MAX_ROWS];          // injected words per slice row, two errors in one macro
   longint buf_start [3];
   longint buf_row_time [3][MAX_ROWS];
 
@@ -484,8 +485,11 @@ module tiree_frc_tb;
       buf_complete[b] = 1'b0;
       buf_seq[b] = 0;
       buf_rows[b] = 0;
-      buf_inject[b] = 0;
       buf_pps_known[b] = 1'b0;
+      for (int r = 0; r < MAX_ROWS; r++) begin
+        buf_single[b][r] = 0;
+        buf_double[b][r] = 0;
+      end
     end
     for (int r = 0; r < MAX_ROWS; r++)
       panel_kind[r] = KIND_BLACK;
@@ -569,12 +573,22 @@ module tiree_frc_tb;
     buf_pps_known[nb] = model_active_known;
     for (int i = 0; i < 16; i++)
       buf_pps[nb][i] = model_active[i];
-    for (int r = 0; r < MAX_ROWS; r++)
+    for (int r = 0; r < MAX_ROWS; r++) begin
       buf_source[nb][r] = -1;
-    buf_inject[nb] = model_pending_inject;
-    buf_inject_row[nb] = model_pending_inject_row;
+      buf_single[nb][r] = 0;
+      buf_double[nb][r] = 0;
+    end
+    if (model_pending_inject != 0)
+      model_inject(nb, model_pending_inject, model_pending_inject_row);
     model_pending_inject = 0;
     note($sformatf("model: frame start in buffer %0d at %0d (D %0d N %0d)", nb, t, model_d, model_n));
+  endfunction
+
+  function automatic void model_inject(input int b, input int kind, input int row);
+    if (kind == 1)
+      buf_single[b][row]++;
+    else
+      buf_double[b][row]++;
   endfunction
 
   function automatic void model_complete(input longint t);
@@ -725,13 +739,11 @@ module tiree_frc_tb;
     end else begin
       panel_source[r] = buf_source[source_buffer][r];
       panel_kind[r] = pps_matches(source_buffer, panel_source[r]) ? KIND_EXACT : KIND_ANY;
-      if (buf_inject[source_buffer] != 0 && (buf_inject_row[source_buffer] == r || (buf_inject_row[source_buffer] < 0 && r == 0))) begin
-        if (buf_inject[source_buffer] == 1) begin
-          model_corrected++;
-        end else begin
-          model_uncorrectable++;
+      if (buf_single[source_buffer][r] != 0 || buf_double[source_buffer][r] != 0) begin
+        model_corrected += buf_single[source_buffer][r];
+        model_uncorrectable += buf_double[source_buffer][r];
+        if (buf_double[source_buffer][r] != 0)
           panel_kind[r] = KIND_ANY;
-        end
         model_last_change = t;
       end
     end
@@ -1122,6 +1134,21 @@ module tiree_frc_tb;
     end
   end
 
+  // INGRESS OUTPUT TIMING
+  // ing_out_* leave clk_fast flops, so they may change only at a rising edge.
+  // The checks above sample once a cycle and cannot tell which edge moved
+  // them, so every low phase is compared with the high phase before it.
+  logic [39:0] ing_out_high;
+
+  always @(posedge clk_fast) begin
+    #(fast_period / 4.0);
+    ing_out_high = {ing_out_valid, ing_out_start, ing_out_frame, ing_out_column, ing_out_data};
+    #(fast_period / 2.0);
+    if (!scan_mode && {ing_out_valid, ing_out_start, ing_out_frame, ing_out_column, ing_out_data} !== ing_out_high)
+      fail($sformatf("ing_out_* change from %h to %h between the rising and the falling edge of clk_fast",
+                     ing_out_high, {ing_out_valid, ing_out_start, ing_out_frame, ing_out_column, ing_out_data}));
+  end
+
   // REGISTER RING MONITOR
   localparam int RING_STRICT = 0;
   localparam int RING_EITHER = 1;
@@ -1380,6 +1407,12 @@ module tiree_frc_tb;
         if (int'(ecc_value[15:0]) < model_corrected || int'(ecc_value[31:16]) < model_uncorrectable
             || (model_corrected == 0 && ecc_value[15:0] != 16'h0) || (model_uncorrectable == 0 && ecc_value[31:16] != 16'h0))
           fail($sformatf("%s: ECC_COUNTS %0d uncorrectable %0d corrected, expected at least %0d and %0d", where,
+                         ecc_value[31:16], ecc_value[15:0], model_uncorrectable, model_corrected));
+        // Without fallbacks or restarts during a fetch, every row fetch reads
+        // each word of its row exactly once, so each damaged word counts once
+        // per fetch.
+        if (model_ecc_exact && ecc_value !== {16'(model_uncorrectable), 16'(model_corrected)})
+          fail($sformatf("%s: ECC_COUNTS %0d uncorrectable %0d corrected, expected exactly %0d and %0d", where,
                          ecc_value[31:16], ecc_value[15:0], model_uncorrectable, model_corrected));
         return;
       end
@@ -1959,6 +1992,49 @@ module tiree_frc_tb;
       check_counters("fallback buffer kept");
     endtask
 
+    // Read-while-written tests with slices of 16 lines and two rows written,
+    // where (picture - slice) x lines is 1,024. The first frame is written at
+    // once and taken. The second writes its rows so slowly that T_L passes
+    // 2^17 clk_fast cycles, and is refused while its second row is the last.
+    localparam int CRAWL = 4516;
+
+    static task automatic replay_long_rows();
+      longint start;
+      longint frame;
+      int underruns;
+      underruns = model_underruns;
+
+      // two rows at once, taken with row 2 on time
+      frame = frame_at(1);
+      while (start_for(frame - 1100, FAST, 32) < ing_next_slot() + 64)
+        frame += frame_cycles();
+      start = plan_write(start_for(frame - 1100, FAST, 32), 0, 31, FAST, 16, 1'b1);
+      write_lines(0, 31, start, FAST, 1'b1, TALL, 2);
+      start = plan_write(row_check_at(frame, 1) + 400, 32, 47, CHUNK_WORDS, 16, 1'b1);
+      write_lines(32, 47, start, CHUNK_WORDS, 1'b0, TALL, 2);
+      finish_frame(frame);
+      expect_rows("two rows of 16 lines taken", 0, 2, TALL, 2);
+      expect_underruns("two rows of 16 lines taken", underruns);
+
+      // two rows after more than 2^17 cycles, refused
+      start = plan_write(ing_next_slot() + 64, 0, 31, CRAWL, 16, 1'b1);
+      write_lines(0, 31, start, CRAWL, 1'b1, TALL, 1);
+      frame = frame_at(1);
+      while (frame < start + 31 * CRAWL + ring_line_cycles() + 1100)
+        frame += frame_cycles();
+      finish_frame(frame);
+      expect_rows("two rows after 2^17 cycles refused", 0, 2, TALL, 2);
+      start = plan_write(ing_next_slot() + 64, 32, 47, CHUNK_WORDS, 16, 1'b1);
+      write_lines(32, 47, start, CHUNK_WORDS, 1'b0, TALL, 1);
+      frame = frame_at(1);
+      while (frame < start + 16 * CHUNK_WORDS + 1100)
+        frame += frame_cycles();
+      finish_frame(frame);
+      expect_rows("slow frame complete", 0, 2, TALL, 1);
+      expect_underruns("slow frame complete", underruns);
+      check_counters("long row times");
+    endtask
+
     static task automatic run_replay();
       longint base;
       longint start;
@@ -2022,6 +2098,7 @@ module tiree_frc_tb;
       check_counters("abandoned at row 2");
 
       replay_fallback_buffer();
+      replay_long_rows();
       finish_run();
     endtask
 
@@ -2378,11 +2455,45 @@ module tiree_frc_tb;
     endtask
 
     // ECC
+    // Nine injections into one frame, three words in each slice row, armed
+    // on every second line once the previous one is done. An arm taken after the own
+    // chunk of line l lands in line l + 1 or l + 2, so in the row of line l.
+    // Rows 0 and 1 take single errors in data, check and parity bits, row 2
+    // double errors within one macro.
+    static task automatic ecc_sweep();
+      longint start;
+      int line;
+      int kind;
+      logic [31:0] value;
+      logic [31:0] inject [9] = '{32'h8000_0007, 32'h8000_0048, 32'h8000_0123,
+                                  32'h8000_00AA, 32'h8000_0135, 32'h8000_0110,
+                                  32'hC048_0030, 32'hC0E6_00C8, 32'hC09B_0078};
+      start = plan_write(ing_next_slot() + 64, 0, 23, ring_line_cycles(), 8, 1'b0);
+      write_lines(0, 23, start, ring_line_cycles(), 1'b1, SHORT_B, 1);
+      for (int i = 0; i < 9; i++) begin
+        line = 8 * (i / 3) + 1 + 2 * (i % 3);
+        until_cycle(start + longint'(line) * ring_line_cycles() + 100);
+        reg_read(R_ECC_INJECT, value);
+        if (value[31])
+          fail($sformatf("ECC_INJECT still armed at line %0d of the sweep", line));
+        reg_write(R_ECC_INJECT, inject[i]);
+        kind = inject[i][30] ? 2 : 1;
+        model_inject(model_w, kind, i / 3);
+      end
+      writer_drain();
+      expect_inject_done();
+      finish_frame(frame_at(1));
+      finish_frame(frame_at(1));
+      expect_rows("errors in every macro", 0, 1, SHORT_B, 1);
+      check_counters("errors in every macro");
+    endtask
+
     static task automatic run_ecc();
       longint start;
       logic [31:0] value;
       start_run("ecc", 1600.0);
       power_up(2);
+      model_ecc_exact = 1'b1;
       program_set(SHORT_A, -1, -1);
       commit(1'b1);
       panel_start(short_period(), 128);
@@ -2419,8 +2530,7 @@ module tiree_frc_tb;
       // while model_w still names the previous frame's buffer.
       until_cycle(start + 8 * ring_line_cycles());
       reg_write(R_ECC_INJECT, 32'h8000_0130);
-      buf_inject[model_w] = 1;
-      buf_inject_row[model_w] = -1;
+      model_inject(model_w, 1, 1);
       write_lines(12, 23, start + 12 * ring_line_cycles(), ring_line_cycles(), 1'b0, SHORT_C, 0);
       writer_drain();
       expect_inject_done();
@@ -2428,6 +2538,8 @@ module tiree_frc_tb;
       finish_frame(frame_at(1));
       expect_rows("single error in mid-frame", 0, 2, SHORT_C, 0);
       check_counters("single error in mid-frame");
+
+      ecc_sweep();
 
       // a stream damaged on the link decodes like the model, slice by slice
       program_set(CORRUPT, -1, -1);
