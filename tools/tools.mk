@@ -11,6 +11,12 @@ PNR_THREADS   ?= 8
 PNR_CMD        = $(PNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
 PNR_VERSION    = $(PNR) -version
 
+# Sharper leaf edges (an aim of 28 ps against 37.5) take about 10 ps more off the divided clocks.
+CTS_TOOL_ARGS ?= -load_ratio 0.45
+# On the routed design, hold repair pads only the ends that miss, and keeps nothing in hand at the
+# others.
+ECO_HOLD_ARGS ?= -hold_missed_only
+
 # SIMULATION
 SIM           ?= poppy
 SIM_VERSION    = $(SIM) --version
