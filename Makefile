@@ -54,10 +54,10 @@ NETLIST   := $(SYNTH_DIR)/$(TOP).v
 PICTURE   := doc/images/placement.png
 
 export TOP PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_LIBS LEF_FILES DONT_USE RTL_FILES RTL_INCLUDE
-export SYNTH_DIR SYNTH_THREADS FLOW_DIR NETLIST SDC_FUNC SDC_SHIFT SIGNOFF_DIR CTS_TOOL_ARGS
+export SYNTH_DIR SYNTH_THREADS FLOW_DIR NETLIST SDC_FUNC SDC_SHIFT SIGNOFF_DIR CTS_TOOL_ARGS ECO_HOLD_ARGS
 
 .PHONY: all synth floorplan pdn scan-swap place cts-trial cts route eco final gds power-sources picture \
-  check-floorplan early eqcheck model versions clean FORCE
+  check-floorplan early eqcheck signoff model versions clean FORCE
 
 all: place cts-trial picture check-floorplan
 
@@ -86,10 +86,10 @@ $(eval $(call stamp,pdn,$(FLOW_DIR)/1_floorplan.odb flow/pdn.tcl,$(PNR_CMD),$(FL
 $(eval $(call stamp,scan_swap,$(FLOW_DIR)/2_pdn.odb flow/scan_swap.tcl,$(PNR_CMD),$(FLOW_DIR)/2_pdn.odb,SCAN))
 $(eval $(call stamp,place,$(FLOW_DIR)/3_scan_swap.odb $(SDC_FUNC) flow/place.tcl flow/scan_stitch.tcl,$(PNR_CMD),$(FLOW_DIR)/3_scan_swap.odb,ROUTING|PLACEMENT))
 $(eval $(call stamp,cts_trial,$(FLOW_DIR)/4_place.odb $(SDC_FUNC) flow/cts_trial.tcl,$(PNR_CMD),$(FLOW_DIR)/4_place.odb,ROUTING|CLOCK TREE TRIAL))
-$(eval $(call stamp,cts,$(FLOW_DIR)/4_place.odb $(SDC_FUNC) $(SDC_SHIFT) flow/cts.tcl,$(PNR_CMD) $(FAST_LIBS) $(CTS_TOOL_ARGS),$(FLOW_DIR)/4_place.odb,ROUTING|CLOCK TREE TRIAL|CORNERS|CLOCK TREE))
+$(eval $(call stamp,cts,$(FLOW_DIR)/4_place.odb $(SDC_FUNC) flow/cts.tcl,$(PNR_CMD) $(FAST_LIBS) $(CTS_TOOL_ARGS),$(FLOW_DIR)/4_place.odb,ROUTING|CLOCK TREE TRIAL|CORNERS|CLOCK TREE))
 $(eval $(call stamp,route_global,$(FLOW_DIR)/5_cts.odb $(SDC_FUNC) $(SDC_SHIFT) flow/route_global.tcl,$(PNR_CMD) $(FAST_LIBS),$(FLOW_DIR)/5_cts.odb,ROUTING|SCAN|CLOCK TREE TRIAL|CORNERS|CLOCK TREE|GLOBAL ROUTE))
 $(eval $(call stamp,route_detail,$(FLOW_DIR)/6_grt.odb $(SDC_FUNC) flow/route_detail.tcl,$(PNR_CMD) $(FAST_LIBS),$(FLOW_DIR)/6_grt.odb,ROUTING|CLOCK TREE TRIAL|CORNERS|DETAILED ROUTE))
-$(eval $(call stamp,eco,$(FLOW_DIR)/7_drt.odb $(FLOW_DIR)/7_drt.spef $(SDC_FUNC) flow/eco.tcl,$(PNR_CMD) $(FAST_LIBS),$(FLOW_DIR)/7_drt.odb,ROUTING|CLOCK TREE TRIAL|CORNERS|DETAILED ROUTE|ECO))
+$(eval $(call stamp,eco,$(FLOW_DIR)/7_drt.odb $(FLOW_DIR)/7_drt.spef $(SDC_FUNC) $(SDC_SHIFT) flow/eco.tcl,$(PNR_CMD) $(FAST_LIBS) $(ECO_HOLD_ARGS),$(FLOW_DIR)/7_drt.odb,ROUTING|CLOCK TREE TRIAL|CORNERS|DETAILED ROUTE|ECO))
 $(eval $(call stamp,final,$(FLOW_DIR)/8_eco.odb $(SDC_FUNC) $(SDC_SHIFT) flow/finish.tcl,$(PNR_CMD) $(FAST_LIBS),$(FLOW_DIR)/8_eco.odb,ROUTING|POWER|CLOCK TREE TRIAL|CORNERS|DETAILED ROUTE|FINISH))
 $(eval $(call stamp,gds,$(FLOW_DIR)/9_final.def flow/gds.py $(CELL_GDS) $(KLAYOUT_TECH),$(KLAYOUT_CMD) $(LEF_FILES) $(GDS_ALLOW_EMPTY),$(FLOW_DIR)/9_final.odb))
 $(eval $(call stamp,picture,$(FLOW_DIR)/4_place.def flow/picture.tcl,$(VIEWER_CMD) $(LEF_FILES) resize 50% colors 32,$(FLOW_DIR)/4_place.odb))
@@ -173,27 +173,20 @@ EARLY_DIR   := $(BUILD)/signoff-early
 early: $(FLOW_DIR)/4_place.def
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW_DIR)/4_place.def --out $(EARLY_DIR)
 
-# EQUIVALENCE
-# The checker refuses paths through symbolic links and inputs in its working folder, so the job
-# runs in the real build folder with its inputs one folder below. The synthesized netlist is the
-# default; EQ_NETLIST=build/flow/4_place.v proves the placed one.
-EQ_DIR     := $(BUILD)/eqcheck
-EQ_NETLIST ?= $(NETLIST)
-EQ_LIBS     = $(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)'))
-space      := $(subst ,, )
-comma      := ,
+# SIGN-OFF
+# The command judges the final layout, then our own scripts measure what it does not. Every part
+# runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT  := $(BUILD)/signoff/$(TOP)
 
-eqcheck: $(EQ_NETLIST)
-	mkdir -p $(EQ_DIR)/in
-	real=$$(realpath $(EQ_DIR)) && test -n "$$real" && \
-	rm -rf "$$real"/in/* "$$real"/report.json "$$real"/eqcheck.log && \
-	cp $(EQ_NETLIST) "$$real"/in/netlist.v && \
-	cp -r $(SYNTH_DIR)/stages "$$real"/in/stages && \
-	$(REFERENCE_CMD) --top $(TOP) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) -I $(abspath $(RTL_INCLUDE)) \
-	  -o "$$real"/in/reference.v --findings "$$real"/in/findings.txt $(abspath $(RTL_FILES)) && \
-	sed -e "s|@LIBS@|$(EQ_LIBS)|" -e 's|@WALL@|$(EQCHECK_WALL)|' -e 's|@THREADS@|$(EQCHECK_THREADS)|' \
-	  $(EQCHECK_JOB) > "$$real"/job.yaml && \
-	cd "$$real" && $(EQCHECK_CMD) job.yaml
+signoff: $(FLOW_DIR)/9_final.gds $(FLOW_DIR)/9_final.v
+	rc=0; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || rc=1; \
+	$(MAKE) --no-print-directory signoff-scripts || rc=1; \
+	$(MAKE) --no-print-directory sim-clocks sim-reset CHECK_NETLIST=$(FLOW_DIR)/9_final.v || rc=1; \
+	$(MAKE) --no-print-directory sim-scan SCAN_NETLIST=$(FLOW_DIR)/9_final.v || rc=1; \
+	python3 scripts/check_route.py $(FLOW_DIR)/9_final.log || rc=1; \
+	exit $$rc
 
 # MODEL
 model:
@@ -205,7 +198,8 @@ versions:
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(EARLY_DIR) $(EQ_DIR)
 
-# OWN SIMULATION CHECKS
+# EQUIVALENCE AND OWN SIMULATION CHECKS
+include tools/eqcheck.mk
 include tools/checks.mk
 include tools/scan.mk
 include mk/checks_signoff.mk

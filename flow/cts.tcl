@@ -130,7 +130,7 @@ foreach inst $divider_insts {
 
 # TREE
 clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers -max_skew $tree_max_skew \
-  -no_gate_clones {*}$tree_options
+  -no_gate_clones {*}$::env(CTS_TOOL_ARGS)
 detailed_placement
 
 foreach entry $divider_clocks {
@@ -183,6 +183,28 @@ global_connect
 detailed_placement
 puts "clock tree: $hung macro clock pins hung on the register tree"
 
+# RING CLOCK IN LVT
+set ring_mux [$block findInst $ring_clock_root]
+set pending [list [[$ring_mux findITerm Y] getNet]]
+set swapped 0
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![is_tree_cell $inst]} {
+      continue
+    }
+    regsub {_SL$} [[$inst getMaster] getName] _L lvt_name
+    set lvt [$db findMaster $lvt_name]
+    if {$lvt ne "NULL" && $lvt_name ne [[$inst getMaster] getName]} {
+      $inst swapMaster $lvt
+      incr swapped
+    }
+    lappend pending [[$inst findITerm Y] getNet]
+  }
+}
+puts "clock tree: $swapped ring_clk tree buffers turned to LVT"
+
 # CLOCKS WITHOUT A TREE
 # The tree builder may leave a small clock with its registers straight on a gate or mux. Such a net
 # gets one buffer, so that every register clock pin is driven from the tree.
@@ -209,9 +231,117 @@ foreach name $bare_nets {
 detailed_placement
 
 # TIMING WITH THE TREE
-# The port budgets count from the mean clock arrival at the port registers, which only the built
-# tree gives, so the constraints are read again.
 set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+report_insertion "clock tree"
+
+# CLK_FAST UP TO ITS ALLOCATION
+# On SLVT buffers the clk_fast tree comes in some 150 ps ahead of the divided clocks, which every
+# path from clk_fast into them would pay for in hold buffers. Buffers ahead of its tree, beside the
+# root mux, take it up to its allocation less a reserve for routing.
+set fast_mux [$block findInst $fast_clock_root]
+lassign [$fast_mux getLocation] mux_x mux_y
+set mux_location [list [expr {double($mux_x) / [$block getDbUnitsPerMicron]}] \
+  [expr {double($mux_y) / [$block getDbUnitsPerMicron]}]]
+set unpadded [lindex [clock_arrivals clk_fast registers] 3]
+set pads 0
+while {[lindex [clock_arrivals clk_fast registers] 3] < $fast_pad_to} {
+  set loads {}
+  foreach iterm [[[$fast_mux findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ni $divider_insts} {
+      lappend loads [get_pins [$iterm getName]]
+    }
+  }
+  insert_buffer -buffer_cell $fast_pad_buffer -load_pins $loads -location $mux_location \
+    -buffer_name clkbuf_fast_pad -net_name clknet_fast_pad
+  estimate_parasitics -placement
+  incr pads
+}
+detailed_placement
+puts "clock tree: $pads buffers ahead of the clk_fast tree"
+
+# SCAN CLOCK TO THE ROOT MUXES
+# In shift mode scan_clk enters every tree through the B input of its mux, past the divider and the
+# clk_fast buffers above, and the port checks then want all trees within 30 ps of each other. The
+# placement's repair buffers scan_clk as data, with branches of its own choosing, so these are
+# taken down. A fork midway between the ring mux and the three muxes at the top of the channel
+# feeds each mux through an arm of its own, and each arm gets as many buffers of the clk_fast pad
+# kind as make up for its tree's lead on the slowest tree. The muxes are dont_touch, so that mark
+# is lifted for the rewiring alone. The new cells are dont_touch too, so that no later repair
+# buffers the net again.
+set scan_clock_net [[$block findBTerm $scan_clock_port] getNet]
+set scan_clock_cells {}
+set mux_pins [dict create]
+set pending [list [list $scan_clock_net 0]]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending entry]
+  lassign $entry net inverted
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_tree_cell $inst]} {
+      lappend scan_clock_cells $inst
+      set odd [regexp {^INV} [[$inst getMaster] getName]]
+      lappend pending [list [[$inst findITerm Y] getNet] [expr {$inverted ^ $odd}]]
+    } elseif {$inverted} {
+      error "scan clock: [$inst getName] reads scan_clk inverted"
+    } else {
+      dict set mux_pins [$inst getName] $iterm
+    }
+  }
+}
+if {[lsort [dict keys $mux_pins]] ne [lsort [dict keys $scan_clock_muxes]]} {
+  error "scan clock: scan_clk reaches [dict keys $mux_pins], not the four root muxes"
+}
+foreach inst $scan_clock_cells {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  if {[llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+# Each tree's own latency, from its mux output to the mean of its registers.
+set latency [dict create]
+dict for {mux clock} $scan_clock_muxes {
+  set mux_arrival [get_property [get_pins $mux/Y] arrival_max_rise]
+  dict set latency $mux [expr {[lindex [clock_arrivals $clock registers] 3] - $mux_arrival}]
+}
+set slowest [tcl::mathfunc::max {*}[dict values $latency]]
+set step [expr {$pads > 0 ? ([lindex [clock_arrivals clk_fast registers] 3] - $unpadded) / $pads : 17.0}]
+
+set ring_location [[$block findInst $ring_clock_root] getLocation]
+set root_location [[$block findInst $fast_clock_root] getLocation]
+set fork_buffer [odb::dbInst_create $block [$db findMaster $fast_pad_buffer] scan_clock_fork]
+set fork [odb::dbNet_create $block scan_clock_fork_net]
+[$fork_buffer findITerm A] connect $scan_clock_net
+[$fork_buffer findITerm Y] connect $fork
+$fork_buffer setLocation [expr {([lindex $ring_location 0] + [lindex $root_location 0]) / 2}] \
+  [expr {([lindex $ring_location 1] + [lindex $root_location 1]) / 2}]
+$fork_buffer setPlacementStatus PLACED
+dict for {mux iterm} $mux_pins {
+  [$iterm getInst] setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $fork
+  [$iterm getInst] setDoNotTouch 1
+}
+$fork_buffer setDoNotTouch 1
+$fork setDoNotTouch 1
+dict for {mux iterm} $mux_pins {
+  set count [expr {1 + int(round(($slowest - [dict get $latency $mux]) / $step))}]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    grow_scan_arm $mux
+  }
+  puts [format "scan clock: %s tree %.1f ps, arm of %d buffers" $mux [dict get $latency $mux] $count]
+}
+detailed_placement
+puts "scan clock: [llength $scan_clock_cells] repair cells replaced by a fork with an arm to each mux"
+
+# The port budgets count from the mean clock arrival at the port registers, which only the built
+# and padded tree gives, so the constraints are read again.
 read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
 report_clock_skew

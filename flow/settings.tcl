@@ -166,11 +166,13 @@ proc load_clocked_stage {name} {
 }
 
 proc hold_slack {corner} {
-  set paths [find_timing_paths -path_delay min -corner $corner -group_path_count 1 -endpoint_path_count 1]
-  if {$paths eq ""} {
-    return 0.0
+  set worst ""
+  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1 -endpoint_path_count 1] {
+    if {$worst eq "" || [$path slack] < $worst} {
+      set worst [$path slack]
+    }
   }
-  return [expr {[[lindex $paths 0] slack] * 1e12}]
+  return [expr {$worst eq "" ? 0.0 : $worst * 1e12}]
 }
 
 # Worst and total negative setup slack for each capturing clock at SS, and worst hold slack at FF.
@@ -199,44 +201,209 @@ proc report_corner_slacks {title} {
   puts [format "%s: FF hold WNS %.1f ps, SS hold WNS %.1f ps" $title [hold_slack fast] [hold_slack slow]]
 }
 
-# Late arrival at SS, counted from the clk_fast pin, at the registers and macros of each clock.
-proc report_insertion {title} {
-  foreach clock [dict keys $::insertion_target] {
-    set registers {}
-    set macros {}
-    foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_register_clock==1"] {
-      set arrival [get_property $pin arrival_max_rise]
-      if {$arrival eq "" || $arrival > 1e9} {
-        continue
-      }
-      if {[get_property [get_cells -of_objects $pin] ref_name] in [list $::frame_macro $::small_macro]} {
-        lappend macros $arrival
-      } else {
-        lappend registers $arrival
-      }
+# Late arrival at SS, counted from the clk_fast pin, at the clock pins of registers (divider flops
+# aside) or of macros. Returns {count lowest highest mean}.
+proc clock_arrivals {clock kind} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_register_clock==1"] {
+    set cell [get_cells -of_objects $pin]
+    set is_macro [expr {[get_property $cell ref_name] in [list $::frame_macro $::small_macro]}]
+    if {$is_macro != ($kind eq "macros") || [regexp $::divider_flops [get_full_name $cell]]} {
+      continue
     }
-    set low  [tcl::mathfunc::min {*}$registers]
-    set high [tcl::mathfunc::max {*}$registers]
-    set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
-    dict set ::insertion_mean $clock $mean
-    set line [format "%s: %-9s registers %5d insertion %6.1f to %6.1f ps, mean %6.1f (target %d), spread %5.1f ps" \
-      $title $clock [llength $registers] $low $high $mean [dict get $::insertion_target $clock] [expr {$high - $low}]]
-    if {[llength $macros] > 0} {
-      append line [format ", macros %6.1f to %6.1f ps" [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros]]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival < 1e9} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    return {0 0 0 0}
+  }
+  return [list [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+}
+
+proc report_insertion {title} {
+  set means {}
+  foreach clock [dict keys $::insertion_target] {
+    lassign [clock_arrivals $clock registers] count low high mean
+    dict set means $clock $mean
+    set line [format "%s: %-9s %5d registers, insertion %6.1f to %6.1f ps, mean %6.1f (target %d), spread %5.1f ps" \
+      $title $clock $count $low $high $mean [dict get $::insertion_target $clock] [expr {$high - $low}]]
+    lassign [clock_arrivals $clock macros] count low high
+    if {$count > 0} {
+      append line [format ", %d macros %6.1f to %6.1f ps" $count $low $high]
     }
     puts $line
   }
-  puts [format "%s: clk_half against clk_qtr, mean arrivals %.1f ps apart" $title \
-    [expr {[dict get $::insertion_mean clk_qtr] - [dict get $::insertion_mean clk_half]}]]
+  set divider {}
+  foreach pin [get_pins -of_objects [get_cells -quiet u_clock_reset.divider*] -filter "is_register_clock==1"] {
+    lappend divider [format %.1f [get_property $pin arrival_max_rise]]
+  }
+  puts [format "%s: divider flops clocked at %s ps; mean arrivals of clk_half and clk_qtr %.1f ps apart" $title \
+    [join $divider " and "] [expr {[dict get $means clk_qtr] - [dict get $means clk_half]}]]
 }
 
 # CLOCK TREE
+# SLVT buffers take about 45 ps off the divided clocks against LVT, which the insertion allocation
+# needs. The register ring's tree has no allocation, so it is turned back to LVT afterwards.
 set divider_flop_cell     SDFHx4_ASAP7_75t_L
 set divider_inverter_cell INVx4_ASAP7_75t_SL
-set tree_root_buffer      BUFx16f_ASAP7_75t_SL
-set tree_buffers          {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
-set tree_macro_buffer     BUFx12_ASAP7_75t_SL
+set tree_root_buffer      BUFx24_ASAP7_75t_SL
+set tree_buffers          {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+set tree_macro_buffer     BUFx12f_ASAP7_75t_SL
 set tree_max_skew         30
-set tree_options          {}
+set fast_clock_root       u_clock_reset.u_mux_fast.u_cell
+set ring_clock_root       u_clock_reset.u_mux_ring.u_cell
+set scan_clock_port       scan_clk
+set scan_clock_muxes {
+  u_clock_reset.u_mux_fast.u_cell clk_fast
+  u_clock_reset.u_mux_half.u_cell clk_half
+  u_clock_reset.u_mux_qtr.u_cell  clk_qtr
+  u_clock_reset.u_mux_ring.u_cell ring_clk
+}
+set fast_pad_buffer       BUFx12f_ASAP7_75t_L
+set fast_pad_to           360  ;# ps, mean clk_fast insertion, 20 ps under its target for routing
 set setup_margin          10
-set hold_margin           15
+set hold_margin           10
+
+# Arms of the scan clock fork. Each arm is a chain of pad buffers that ends on the B input of its
+# mux, and grows or shrinks at that end. The muxes and the arms are dont_touch, so that mark is
+# lifted while they are rewired.
+proc scan_arm_suffix {mux} {
+  return [regsub -all {[^A-Za-z0-9]+} $mux _]
+}
+
+proc grow_scan_arm {mux} {
+  set block [ord::get_db_block]
+  set inst  [$block findInst $mux]
+  set pin   [$inst findITerm B1]
+  set input [$pin getNet]
+  set index 0
+  while {[$block findInst scan_clock_[scan_arm_suffix $mux]_$index] ne "NULL"} {
+    incr index
+  }
+  set name scan_clock_[scan_arm_suffix $mux]_$index
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::fast_pad_buffer] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $inst setDoNotTouch 0
+  $input setDoNotTouch 0
+  $pin disconnect
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  foreach object [list $inst $input $buffer $output] {
+    $object setDoNotTouch 1
+  }
+}
+
+# Returns 0 where the arm is down to one buffer.
+proc shrink_scan_arm {mux} {
+  set block  [ord::get_db_block]
+  set inst   [$block findInst $mux]
+  set pin    [$inst findITerm B1]
+  set output [$pin getNet]
+  set buffer ""
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  set input [[$buffer findITerm A] getNet]
+  set feeder ""
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set feeder [[$iterm getInst] getName]
+    }
+  }
+  if {![string match scan_clock_[scan_arm_suffix $mux]_* $feeder]} {
+    return 0
+  }
+  foreach object [list $inst $input $output $buffer] {
+    $object setDoNotTouch 0
+  }
+  $pin disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  $pin connect $input
+  $inst setDoNotTouch 1
+  $input setDoNotTouch 1
+  return 1
+}
+
+# GLOBAL ROUTE
+# Share of each layer's tracks held back from global routing, for the detailed router's vias and
+# pin access.
+set route_adjustments {M2 0.5 M3 0.3 M4-M7 0.2}
+set route_iterations  100
+set balance_rounds    6
+set balance_step      17  ;# ps, one pad buffer in an arm of the scan clock fork at SS
+set shift_fast_lead   15  ;# ps, clk_fast registers ahead of the ring_clk ones in shift mode
+
+# The scan enable tree is sized by hand, up to 20% under the SE pins' slew limit of 320 ps.
+set scan_enable_slew  250
+set scan_enable_sizes {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R
+  BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+
+# DETAILED ROUTE
+set route_start_slack -20  ;# ps, least setup slack at SS on the global routes
+# Returns {routing fixed}: markers with a signal or clock net among their sources, and markers
+# between supply wires and macros alone.
+proc count_violations {report} {
+  set routing 0
+  set fixed 0
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {![string match "*srcs:*" $line]} {
+      continue
+    }
+    set signal 0
+    foreach source [regexp -all -inline {net:\S+} $line] {
+      if {$source ni {net:VDD net:VSS}} {
+        set signal 1
+      }
+    }
+    if {$signal} {
+      incr routing
+    } else {
+      incr fixed
+    }
+  }
+  close $file
+  return [list $routing $fixed]
+}
+
+# The extraction drops the router's patches from the database in memory, so a stage writes its
+# database before it calls this.
+proc read_extracted {name} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::flow_dir/$name.spef
+  read_spef -corner slow $::flow_dir/$name.spef
+  read_spef -corner fast $::flow_dir/$name.spef
+}
+
+proc report_violations {title report} {
+  lassign [count_violations $report] routing fixed
+  puts "$title: $routing violations on signal and clock wires, $fixed between supply wires and macros alone"
+}
+
+proc report_routed_length {title} {
+  set length 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      incr length [[$net getWire] getLength]
+    }
+  }
+  puts [format "%s: signal and clock wire %.0f um" $title [expr {double($length) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+}
+
+# ECO
+# Ends that the extracted timing leaves under these slacks, in ps, are repaired on the routed
+# design.
+set eco_setup_target 0
+set eco_hold_target  8
+
+# FINISH
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,11 +1,11 @@
-include = "signoff/tiree_frc.limits.toml"
+include = ["signoff/tiree_frc.limits.toml", "signoff/tiree_frc.power.toml"]
 design = "design.json"
 patience = 3
 
 [files]
 synth = "build/synth/tiree_frc.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+def = "build/flow/9_final.def"
+gds = "build/flow/9_final.gds"
 
 [[mode]]
 name = "func"
