@@ -117,7 +117,7 @@ Address Name              Access Reset       Fields
 0x1F    LAST_COLUMN       RW     23          [4:0] highest column on the ingress ring
 ======= ================= ====== =========== ===========================================================
 
-Counters saturate at their all-ones value and are cleared by rst_n only. Sequence numbers count completed frames from 1 after rst_n, modulo 256, and 0 means no frame (black).
+Counters saturate at their all-ones value and are cleared by rst_n only. Sequence numbers count completed frames from 1 after rst_n and wrap from 255 to 1, so that 0 always means no frame (black).
 
 The reset values of the rate control tables are:
 
@@ -158,7 +158,7 @@ Register read of a status register in flight      Returns the last copy taken, w
 Resets
 ------
 
-rst_n is sampled by clk_fast. While it is low the clock divider is held with clk_half and clk_qtr low. When it rises, the divider runs and the three functional domains stay in reset for 8 more clk_qtr cycles. They leave it together on a clk_fast edge on which clk_qtr rises. The tap copies words only from that edge on. The minimum rst_n pulse is 2 clk_fast cycles.
+rst_n is sampled by clk_fast. While it is low the clock divider is held with clk_half and clk_qtr low. When it rises, the divider runs and the three functional domains stay in reset for 8 more clk_qtr cycles (clk_half and clk_qtr from their second edge, see the specification, Resets). They leave it together on a clk_fast edge on which clk_qtr rises. The tap copies words only from that edge on. The minimum rst_n pulse is 2 clk_fast cycles.
 
 ring_rst_n resets the register ring only. Both edges pass through a two-flop synchronizer on ring_clk, so ring_clk must run during the reset. The minimum pulse is 4 ring_clk cycles. The functional active parameter set and each buffer's copy are never reset by ring_rst_n. After a scan test both resets are required, and ring_rst_n must be low for its minimum length before rst_n is released.
 

@@ -290,7 +290,7 @@ Resets
 
 Every functional register has a synchronous reset, because the ASAP7 scan flops have no asynchronous one. There are two resets, and no port accepts a transfer while the logic behind it is in reset.
 
-rst_n resets the three functional domains together. It is an input on clk_fast, registered once and never passed through a synchronizer, because every tile and the central sequencer must start their dividers on the same clk_fast edge. While the registered rst_n is low, the divider is held with clk_half and clk_qtr low. ing_out_valid goes low in the first clk_fast cycle after rst_n is sampled low. The clk_qtr outputs hold their values while clk_qtr is stopped, and every receiver ignores them because all tiles are in reset together. When rst_n rises the divider runs, and the three domains stay in reset for 8 more clk_qtr cycles with their clocks running and the decoder gates forced open, which clears every pipeline. They leave reset together on a clk_fast edge on which clk_qtr rises. The pixel ring outputs are idle from the first cycle of this extension, and the tap copies words only from the release edge on. After rst_n no buffer is valid, the panel is shown black, the counters and sequence numbers are cleared, and the active parameter set returns to the register reset values. The register ring keeps running. A commit that is pending is taken after the reset sequence, and status reads return the last copy until the first refresh. The minimum pulse is 2 clk_fast cycles low.
+rst_n resets the three functional domains together. It is an input on clk_fast, registered once and never passed through a synchronizer, because every tile and the central sequencer must start their dividers on the same clk_fast edge. While the registered rst_n is low, the divider is held with clk_half and clk_qtr low. ing_out_valid goes low in the first clk_fast cycle after rst_n is sampled low. The clk_qtr outputs hold their values while clk_qtr is stopped, and every receiver ignores them because all tiles are in reset together. When rst_n rises the divider runs, and the three domains stay in reset for 8 more clk_qtr cycles with their clocks running and the decoder gates forced open, which clears every pipeline. They leave reset together on a clk_fast edge on which clk_qtr rises. The first divided edge after the restart still sees the reset registers of clk_half and clk_qtr at the level they held when their clocks stopped, so those domains are held in reset from their second edge on. Holding them from the first edge would need a clk_fast register on both reset trees, a 680 ps path to every divided-domain flop. Anything that the one stale edge starts is cleared by the extension. The pixel ring outputs are idle from the second clk_qtr cycle of the extension, and the tap copies words only from the release edge on. After rst_n no buffer is valid, the panel is shown black, the counters and sequence numbers are cleared, and the active parameter set returns to the register reset values. The register ring keeps running. A commit that is pending is taken after the reset sequence, and status reads return the last copy until the first refresh. The minimum pulse is 2 clk_fast cycles low.
 
 ring_rst_n resets the register ring alone. Both edges pass through a two-flop synchronizer on ring_clk, so the ring's reset is synchronous to ring_clk and ring_clk must run during it. It returns the staged registers and STATUS to their reset values, holds reg_out_valid low and drops incoming packets. The active parameter set, the copies in the buffers, the counters and the display are not touched. A commit in flight is taken whole or not at all. For this the functional side must take the staged set within 4 clk_half cycles (5.4 ns) of the request leaving the ring side, which is less than one ring_clk cycle, because a synchronous ring reset can change the set only on the next ring_clk edge. The minimum pulse is 4 ring_clk cycles.
 
@@ -495,7 +495,7 @@ The production picture is 1080 lines in slices of 8 lines, 135 slice rows. Regis
 Verification plan
 -----------------
 
-The specification and a Python reference model come before the RTL. The model implements this specification, and its own encoder writes the test streams to tests/cases/. Unit tests of the model cover the read-while-written acceptance test with slow and exact-rate writers. Nothing has been run yet.
+The specification and a Python reference model come before the RTL. The model implements this specification, and its own encoder writes the test streams to tests/cases/. Unit tests of the model cover the read-while-written acceptance test with slow and exact-rate writers. The runs and what they decided are recorded in runs/.
 
 The self-checking testbench runs under Verilator and compares the pixel ring, the ingress ring and the register ring with the model. It programs a short picture (a few slice rows with short line times) over the register ring, so that all runs together take under 40 s.
 

@@ -1,0 +1,23 @@
+Runs
+====
+
+========================== =============== ========== ========= ========= =========== ========= ================
+Run                        Stage reached   WNS (ps)   TNS (ps)  Hold (ps) Overflow    DRC       Area (um2)
+========================== =============== ========== ========= ========= =========== ========= ================
+01 first synthesis         synthesis       -13 est.   n/a       n/a       n/a         n/a       7,960 cells
+02 first placement         placement       +36.9      0         n/a       n/a         n/a       61.5% util.
+02 clock tree trial        trial tree      +22.6      0         n/a       n/a         n/a       61.7% util.
+03 first routed layout     fill, GDS       +5.8 SO    0         +1.4 SO   0           0 (1245)  10,028 cells
+06 landing check           fill            +5.2       0         +0.7      0           0 (1245)  n/a
+========================== =============== ========== ========= ========= =========== ========= ================
+
+WNS is the worst setup slack at SS over all clocks, and hold the worst at FF over both modes. SO marks a figure of the sign-off command; the rest come from the flow's own reports. DRC counts the router's markers on signal wires, with its markers on supply straps in brackets. Area is the standard cell area, or the utilization where no area was reported.
+
+Each record below says what the run decided:
+
+* 01_first_synthesis: the cell count and PIXELS_PER_CYCLE
+* 02_first_placement: placement on the designed floorplan, and the clock tree trial against the insertion allocation
+* 03_first_route: the routed layout and its sign-off figures
+* 04_bench_and_mutants: the bench's first full runs and the mutant draws
+* 05_own_checks_on_bad_inputs: each of our own checks seen to fail once
+* 06_landing_check: the landing script on a clean checkout
