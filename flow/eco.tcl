@@ -38,7 +38,7 @@ if {$setup_worst < $eco_setup_target || $hold_worst < $eco_hold_target || $limit
     repair_timing -setup -setup_margin $eco_setup_target
   }
   if {$hold_worst < $eco_hold_target} {
-    repair_timing -hold -hold_margin $eco_hold_target {*}$::env(ECO_HOLD_ARGS)
+    repair_timing -hold -hold_margin $eco_hold_target -setup_margin $eco_setup_target {*}$::env(ECO_HOLD_ARGS)
   }
 }
 

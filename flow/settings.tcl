@@ -264,7 +264,7 @@ set scan_clock_muxes {
 }
 set fast_pad_buffer       BUFx12f_ASAP7_75t_L
 set fast_pad_to           360  ;# ps, mean clk_fast insertion, 20 ps under its target for routing
-set setup_margin          10
+set setup_margin          30  ;# ps, for the ingress inputs, whose hold padding comes later
 set hold_margin           10
 
 # Arms of the scan clock fork. Each arm is a chain of pad buffers that ends on the B input of its
@@ -402,7 +402,7 @@ proc report_routed_length {title} {
 # ECO
 # Ends that the extracted timing leaves under these slacks, in ps, are repaired on the routed
 # design.
-set eco_setup_target 0
+set eco_setup_target 15
 set eco_hold_target  8
 
 # FINISH
