@@ -9,6 +9,9 @@ Run                        Stage reached   WNS (ps)   TNS (ps)  Hold (ps) Overfl
 02 clock tree trial        trial tree      +22.6      0         n/a       n/a         n/a       61.7% util.
 03 first routed layout     fill, GDS       +5.8 SO    0         +1.4 SO   0           0 (1245)  10,028 cells
 06 landing check           fill            +5.2       0         +0.7      0           0 (1245)  n/a
+07 first full sign-off     sign-off        -2.6 SO    -3.9 SO   -1.3 SO   0           n/a       n/a
+08 ECO margins             fill            +19.0 SO   0         +3.9 SO   0           0 (1245)  10,068 cells
+09 landing check           fill            +25.9      0         +8.1      0           0 (1245)  n/a
 ========================== =============== ========== ========= ========= =========== ========= ================
 
 WNS is the worst setup slack at SS over all clocks, and hold the worst at FF over both modes. SO marks a figure of the sign-off command; the rest come from the flow's own reports. DRC counts the router's markers on signal wires, with its markers on supply straps in brackets. Area is the standard cell area, or the utilization where no area was reported.
@@ -21,3 +24,5 @@ Each record below says what the run decided:
 * 04_bench_and_mutants: the bench's first full runs and the mutant draws
 * 05_own_checks_on_bad_inputs: each of our own checks seen to fail once
 * 06_landing_check: the landing script on a clean checkout
+* 07_first_full_signoff: the first full sign-off run and its misses, and run 08, the slack check after the ECO margins that it called for
+* 09_landing_check_after_eco_margins: the landing script after the ECO margins
