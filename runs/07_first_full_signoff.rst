@@ -20,6 +20,7 @@ gatesim                 fail      synth/test=registers: DECODE_CYCLES after rese
 ir                      fail      drop/VSS 2.82% (19.7 mV) at u_rate_buffer.u_macro, limit 2%
 constrained, clocks     pass
 sdc, exceptions         pass
+routing, rtl            pass      rtl 7 of 7 items
 ======================= ========= ==============================================================================
 
 Causes and what followed:
@@ -29,4 +30,4 @@ Causes and what followed:
 * Gate simulation. From a random start the register ring takes a status snapshot while the functional domains are still in reset and clk_half is stopped, so a read right after reset returns that snapshot. The interface gives 0 as the register's reset value, so this is a design fault to mend.
 * IR drop. VSS drops 2.8% at the rate buffer macro, which sits in the band away from the M9 feed points.
 
-The checks that had not reported when this record was written (drc, rtl, mutants, goals, faults, record) are not claimed here.
+The checks that had not reported when this record was written (drc, mutants, goals, faults, record) are not claimed here.
