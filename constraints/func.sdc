@@ -135,6 +135,12 @@ set_max_delay 2721 -ignore_clock_latency -from [get_clocks clk_half] -to [get_cl
 set_max_delay 1360 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_pins u_reg_bridge.*.meta*/D]
 set_max_delay 1360 -ignore_clock_latency -from [get_clocks clk_half] -to [get_pins u_reg_ring.*.meta*/D]
 
+# The functional side's reset level (rst_fast, a clk_fast register) enters a two-flop synchronizer
+# on ring_clk, which holds the status handshake idle while clk_half may be stopped. It is bounded
+# like the synchronizer inputs above. No other path runs from clk_fast to ring_clk.
+set_max_delay 1360 -ignore_clock_latency -from [get_clocks clk_fast] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks clk_fast] -to [get_clocks ring_clk]
+
 # Hold has no meaning between unrelated clocks. Clock groups are not used, because they would also
 # drop the bounds above.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk_half]

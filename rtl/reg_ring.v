@@ -2,6 +2,7 @@
 module reg_ring (
     clk,
     rst,
+    functional_reset,
     tile_column,
     reg_in_valid,
     reg_in_write,
@@ -35,6 +36,7 @@ module reg_ring (
 
     input                      clk;
     input                      rst;
+    input                      functional_reset;       // rst_fast of the clk_fast domain, asynchronous here
     input      [4:0]           tile_column;
     input                      reg_in_valid;
     input                      reg_in_write;
@@ -286,7 +288,12 @@ module reg_ring (
     end
 
     // STATUS SHADOW
+    // While the functional domains are in reset, clk_half may be stopped and the bridge's request
+    // and data hold whatever they held before, so no copy is taken and the handshake starts over.
+    // The shadow keeps the last copy. The functional side leaves reset (rst_fast low) only after
+    // clk_half has run for 15 cycles in reset, so the first request seen after that is a new one.
     wire status_request_sync;
+    wire functional_reset_sync;
 
     sync_2ff u_status_request_sync (
         .clk      (clk),
@@ -295,10 +302,21 @@ module reg_ring (
         .data_out (status_request_sync)
     );
 
+    // Both synchronizers leave the ring reset on the same edge, so a request that was held through
+    // the ring reset never arrives ahead of the functional reset.
+    sync_2ff u_functional_reset_sync (
+        .clk      (clk),
+        .rst      (rst),
+        .data_in  (functional_reset),
+        .data_out (functional_reset_sync)
+    );
+
     always @(posedge clk) begin
         if (rst) begin
             status_acknowledge <= 1'b0;
             status_shadow      <= 112'd0;
+        end else if (functional_reset_sync) begin
+            status_acknowledge <= 1'b0;
         end else if (status_request_sync && !status_acknowledge) begin
             status_acknowledge <= 1'b1;
             status_shadow      <= status_data;

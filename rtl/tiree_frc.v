@@ -371,6 +371,7 @@ module tiree_frc #(
     ) u_reg_ring (
         .clk                (ring_clk_root),
         .rst                (rst_ring),
+        .functional_reset   (rst_fast),
         .tile_column        (tile_column),
         .reg_in_valid       (reg_in_valid),
         .reg_in_write       (reg_in_write),
