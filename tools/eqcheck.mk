@@ -2,7 +2,7 @@
 # The checker refuses paths through symbolic links and inputs in its working folder, so the job
 # runs in the real build folder with its inputs one folder below. The synthesized netlist is the
 # default; EQ_NETLIST=build/flow/4_place.v proves the placed one.
-EQ_DIR     := $(BUILD)/eqcheck
+EQ_DIR     := $(BUILD)/equivalence
 EQ_NETLIST ?= $(NETLIST)
 EQ_LIBS     = $(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)'))
 space      := $(subst ,, )
@@ -13,7 +13,9 @@ comma      := ,
 # configuration's [[inserted]] describes.
 EQ_SCAN     = $(if $(filter $(FLOW_DIR)/%,$(EQ_NETLIST)),stitched)
 
-eqcheck: $(EQ_NETLIST)
+.PHONY: equivalence
+
+equivalence: $(EQ_NETLIST)
 	mkdir -p $(EQ_DIR)/in
 	real=$$(realpath $(EQ_DIR)) && test -n "$$real" && \
 	rm -rf "$$real"/in/* "$$real"/report.json "$$real"/eqcheck.log && \

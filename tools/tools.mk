@@ -25,9 +25,10 @@ SIM_VERSION    = $(SIM) --version
 EQCHECK       ?= eqcheck
 EQCHECK_JOB   := tools/eqcheck/job.yaml
 EQCHECK_WALL  ?= 3600
-EQCHECK_THREADS ?= 8
+EQ_THREADS    ?= 8
+EQCHECK_THREADS = $(EQ_THREADS)
 EQCHECK_CMD    = $(EQCHECK) --config
-EQCHECK_VERSION = $(EQCHECK) --version
+EQUIV_VERSION  = $(EQCHECK) --version
 REFERENCE_CMD  = $(SYNTH) ref --threads $(SYNTH_THREADS)
 
 # Every tool above must be on the path; a missing one fails the run.
