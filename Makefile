@@ -57,7 +57,7 @@ export TOP PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_LIBS LEF_FILES DONT_USE RTL_FI
 export SYNTH_DIR SYNTH_THREADS FLOW_DIR NETLIST SDC_FUNC SDC_SHIFT SIGNOFF_DIR CTS_TOOL_ARGS ECO_HOLD_ARGS
 
 .PHONY: all synth floorplan pdn scan-swap place cts-trial cts route eco final gds power-sources picture \
-  check-floorplan early eqcheck signoff model versions clean FORCE
+  check-floorplan early equivalence signoff model versions clean FORCE
 
 all: place cts-trial picture check-floorplan
 
@@ -81,7 +81,7 @@ $(STAMPS)/$(1): FORCE | $(4)
 endef
 
 $(eval $(call stamp,synth,$(RTL_FILES) $(RTL_HEADERS) $(SDC_FUNC) $(SYNTH_SCRIPT),$(SYNTH_CMD) $(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE)))
-$(eval $(call stamp,floorplan,$(NETLIST) $(SDC_FUNC) flow/floorplan.tcl flow/macros.tcl,$(PNR_CMD) $(LEF_FILES),$(NETLIST),OUTLINE|KEEP-OUT|MACROS|PINS|ROUTING))
+$(eval $(call stamp,floorplan,$(NETLIST) $(SDC_FUNC) flow/floorplan.tcl flow/macros.tcl,$(PNR_CMD) $(LEF_FILES),$(NETLIST),OUTLINE|KEEP-OUT|MACROS|PINS|ROUTING|POWER))
 $(eval $(call stamp,pdn,$(FLOW_DIR)/1_floorplan.odb flow/pdn.tcl,$(PNR_CMD),$(FLOW_DIR)/1_floorplan.odb,POWER))
 $(eval $(call stamp,scan_swap,$(FLOW_DIR)/2_pdn.odb flow/scan_swap.tcl,$(PNR_CMD),$(FLOW_DIR)/2_pdn.odb,SCAN))
 $(eval $(call stamp,place,$(FLOW_DIR)/3_scan_swap.odb $(SDC_FUNC) flow/place.tcl flow/scan_stitch.tcl,$(PNR_CMD),$(FLOW_DIR)/3_scan_swap.odb,ROUTING|PLACEMENT))
@@ -185,6 +185,7 @@ signoff: $(FLOW_DIR)/9_final.gds $(FLOW_DIR)/9_final.v
 	$(MAKE) --no-print-directory signoff-scripts || rc=1; \
 	$(MAKE) --no-print-directory sim-clocks sim-reset CHECK_NETLIST=$(FLOW_DIR)/9_final.v || rc=1; \
 	$(MAKE) --no-print-directory sim-scan SCAN_NETLIST=$(FLOW_DIR)/9_final.v || rc=1; \
+	$(MAKE) --no-print-directory sim-scan-exit SCAN_NETLIST=$(FLOW_DIR)/9_final.v || rc=1; \
 	python3 scripts/check_route.py $(FLOW_DIR)/9_final.log || rc=1; \
 	exit $$rc
 
@@ -193,7 +194,7 @@ model:
 	$(MAKE) -C model/murphi
 
 versions:
-	@$(SYNTH_VERSION); $(PNR_VERSION); $(SIM_VERSION); $(EQCHECK_VERSION)
+	@$(SYNTH_VERSION); $(PNR_VERSION); $(SIM_VERSION); $(EQUIV_VERSION)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(EARLY_DIR) $(EQ_DIR)

@@ -245,7 +245,7 @@ module reset_states_tb;
     records.push_back('{"pix_out_frame", "control", 0, 0});
     records.push_back('{"reg_out_valid", "control", 0, 0});
     records.push_back('{"reg_out_write", "control", 0, 0});
-    records.push_back('{"scan_out", "control", 0, 0});
+    records.push_back('{"scan_out", "scan", 0, 0});
     records.push_back('{"ing_out_column", "reset data", 0, 0});
     records.push_back('{"reg_out_column", "reset data", 0, 0});
     records.push_back('{"reg_out_address", "reset data", 0, 0});
@@ -310,7 +310,7 @@ module reset_states_tb;
       record(5, pix_out_frame, 1'b0);
       record(6, reg_out_valid, 1'b0);
       record(7, reg_out_write, 1'b0);
-      record(8, scan_out, 1'b0);
+      record(8, scan_out, scan_en);
       record(9, ing_out_column, 1'b0);
       record(10, reg_out_column, 1'b0);
       record(11, reg_out_address, 1'b0);
@@ -348,6 +348,8 @@ module reset_states_tb;
         verdict = "known";
       else if (records[i].kind == "pass-through" && records[i].unknown_with_valid == 0)
         verdict = "X while valid is low, by design (no reset on pass-through data)";
+      else if (records[i].kind == "scan" && records[i].unknown_with_valid == 0)
+        verdict = "X while scan_en is low, by design (a chain may end on a flop without reset)";
       else begin
         verdict = "FAIL";
         fail(records[i].name, $sformatf("unknown in %0d of %0d samples after both resets",
