@@ -290,7 +290,7 @@ Resets
 
 Every functional register has a synchronous reset, because the ASAP7 scan flops have no asynchronous one. There are two resets, and no port accepts a transfer while the logic behind it is in reset.
 
-rst_n resets the three functional domains together. It is an input on clk_fast, registered once and never passed through a synchronizer, because every tile and the central sequencer must start their dividers on the same clk_fast edge. While the registered rst_n is low, the divider is held with clk_half and clk_qtr low. ing_out_valid goes low in the first clk_fast cycle after rst_n is sampled low. The clk_qtr outputs hold their values while clk_qtr is stopped, and every receiver ignores them because all tiles are in reset together. When rst_n rises the divider runs, and the three domains stay in reset for 8 more clk_qtr cycles with their clocks running and the decoder gates forced open, which clears every pipeline. They leave reset together on a clk_fast edge on which clk_qtr rises. The first divided edge after the restart still sees the reset registers of clk_half and clk_qtr at the level they held when their clocks stopped, so those domains are held in reset from their second edge on. Holding them from the first edge would need a clk_fast register on both reset trees, a 680 ps path to every divided-domain flop. Anything that the one stale edge starts is cleared by the extension. The pixel ring outputs are idle from the second clk_qtr cycle of the extension, and the tap copies words only from the release edge on. After rst_n no buffer is valid, the panel is shown black, the counters and sequence numbers are cleared, and the active parameter set returns to the register reset values. The register ring keeps running. A commit that is pending is taken after the reset sequence, and status reads return the last copy until the first refresh. The minimum pulse is 2 clk_fast cycles low.
+rst_n resets the three functional domains together. It is an input on clk_fast, registered once and never passed through a synchronizer, because every tile and the central sequencer must start their dividers on the same clk_fast edge. While the registered rst_n is low, the divider is held with clk_half and clk_qtr low. ing_out_valid goes low in the first clk_fast cycle after rst_n is sampled low. The clk_qtr outputs hold their values while clk_qtr is stopped, and every receiver ignores them because all tiles are in reset together. When rst_n rises the divider runs, and the three domains stay in reset for 8 more clk_qtr cycles with their clocks running and the decoder gates forced open, which clears every pipeline. They leave reset together on a clk_fast edge on which clk_qtr rises. The first divided edge after the restart still sees the reset registers of clk_half and clk_qtr at the level they held when their clocks stopped, so those domains are held in reset from their second edge on. Holding them from the first edge would need a clk_fast register on both reset trees, a 680 ps path to every divided-domain flop. Anything that the one stale edge starts is cleared by the extension. The pixel ring outputs are idle from the second clk_qtr cycle of the extension, and the tap copies words only from the release edge on. After rst_n no buffer is valid, the panel is shown black, the counters and sequence numbers are cleared, and the active parameter set returns to the register reset values. The register ring keeps running. A commit that is pending is taken after the reset sequence, and status reads return the last copy until the first refresh. The ring side takes no status copy while the functional side is in reset: rst_fast passes a two-flop synchronizer on ring_clk, and while it is high the status handshake is held idle, so that no copy is taken from a clk_half domain whose clock is stopped. The minimum pulse is 2 clk_fast cycles low.
 
 ring_rst_n resets the register ring alone. Both edges pass through a two-flop synchronizer on ring_clk, so the ring's reset is synchronous to ring_clk and ring_clk must run during it. It returns the staged registers and STATUS to their reset values, holds reg_out_valid low and drops incoming packets. The active parameter set, the copies in the buffers, the counters and the display are not touched. A commit in flight is taken whole or not at all. For this the functional side must take the staged set within 4 clk_half cycles (5.4 ns) of the request leaving the ring side, which is less than one ring_clk cycle, because a synchronous ring reset can change the set only on the next ring_clk edge. The minimum pulse is 4 ring_clk cycles.
 
@@ -372,11 +372,29 @@ Area and outline
 ~~~~~~~~~~~~~~~~
 
 * Macros: 24 x 20.33 x 166.6 um = 81,288 um2, plus 2 x 8.36 x 33.6 um = 562 um2, which is 81,849 um2.
-* Standard cells, taps included, are estimated at 10,500 um2 after repair.
-* At 62% utilization the core is (81,849 + 10,500) / 0.62, about 149,000 um2.
-* A 4:3 tall rectangle of that area is 334 um wide (the square root of 149,000 x 3/4) and 446 um tall.
+* Standard cells were estimated at 10,500 um2 after repair, taps included. The routed layout of the frozen RTL measured 9,994 um2 of cells and 152 um2 of taps, 10,146 um2 in all (run 10).
+* At 62% utilization the core is (81,849 + 10,146) / 0.62 = 148,380 um2.
+* A 4:3 tall rectangle of that area is 333.59 um wide (the square root of 148,380 x 3/4) and 444.79 um tall. On the site grid (0.054 um) and the row grid (0.27 um) this becomes the frozen outline below.
 
-The outline is fixed at RTL freeze from the measured cell area.
+The outline was frozen at RTL freeze from that measured cell area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Core
+     - 333.612
+     - 444.960
+     - 148,444
+   * - Die (2.16 um margin)
+     - 337.932
+     - 449.280
+     - 151,826
+
+The frozen core holds the macros and the measured cells at 61.97% utilization.
 
 Band and channels
 ~~~~~~~~~~~~~~~~~
@@ -384,6 +402,7 @@ Band and channels
 * The logic band between the two macro tiers is 446 - 2 x 166.6 = 112.8 um tall, 37,700 um2. The cells and the two small macros fill about 30% of it, which leaves room for the 312-bit buses and the decoder wiring.
 * South tier: 12 macros take 243.96 um of the 334 um width, and the rest gives six channels of 15.0 um.
 * North tier: it starts at y = 279.4 um, and the keep-out spans x = 98.8 to 123.8 um and y = 284.8 to 309.8 um, so it lies inside the tier. Two pairs west of it take 81.3 um of 98.8 um, which gives two channels of 8.7 um. Four pairs east of it take 162.6 um of 210.2 um, which gives four channels of 11.9 um.
+* In the layout, neighbouring pairs and the tier ends keep a gap of at least 0.43 um, which holds the macros' M4 obstructions more than one spacing apart, and the clock channel's rows stop 0.216 um short of the macros. The channels then come out at 14.5 um in the south tier and 7.4 and 11.3 um in the north tier.
 * Each macro has 92 signal pins (39 read data, 39 write data, 11 address, enable, write enable and clock), so a channel carries at most 184 nets.
 * An 8.7 um channel has 241 vertical tracks on M3 (36 nm pitch), 181 on M5 (48 nm) and 135 on M7 (64 nm), about 560 in all before the straps that cross it.
 
@@ -461,7 +480,7 @@ Floorplan
 Power grid and IR
 -----------------
 
-* Rails on M1 and M2, straps on M5 and M6, and a mesh on M7 to M9.
+* Rails on M1 and M2, straps on M5 and M6 every 5.4 um, and a mesh of 0.544 um straps every 10.8 um on M7 and 1.6 um straps every 8.4 um on M8 and M9. Sign-off takes M7 to M9 at 0.4 ohm a square, so the mesh that spreads each bump's current must be dense. At the first pitches (21.6 and 25.2 um) VSS dropped 2.8%.
 * The M5 straps cross the macros' M4 supply pins. The rails stop at the keep-out.
 * The tile is fed from the chip's bumps, which we model as source points on M9 every 50 um for each rail, about 63 points a rail, and not as a supply over every top strap.
 * For IR each 2048x39 macro draws 1.5 mW and each 128x64 macro 0.5 mW. The cell power comes from the activity of the workload run.

@@ -101,6 +101,35 @@ foreach inst $divider_insts {
   }
 }
 
+# CLOCK PATH CELLS IN SLVT
+# The root mux, the divided clocks' muxes and the decoder's clock gates stand in every divided
+# clock path ahead of the tree, and the RTL gives them in RVT. Their SLVT twins share the
+# footprint and the function, and take about 40 ps off the divided clocks' insertion at SS.
+set clock_path_swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master_name [[$inst getMaster] getName]
+  if {!([lsearch -exact $clock_path_muxes $name] >= 0 || [regexp $clock_gate_cells $master_name])} {
+    continue
+  }
+  if {![regsub {_R$} $master_name _SL twin_name]} {
+    continue
+  }
+  set twin [$db findMaster $twin_name]
+  if {$twin eq "NULL"} {
+    error "no SLVT twin $twin_name for $name"
+  }
+  set touch [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster $twin
+  $inst setDoNotTouch $touch
+  incr clock_path_swapped
+}
+if {$clock_path_swapped != [llength $clock_path_muxes] + $clock_gate_count} {
+  error "swapped $clock_path_swapped clock path cells to SLVT, expected [expr {[llength $clock_path_muxes] + $clock_gate_count}]"
+}
+puts "clock tree: $clock_path_swapped clock path cells in SLVT"
+
 # SRAM CLOCKS OFF THE MACRO TREE
 # The tree builder puts macros on a tree of their own, clocked far ahead of the flops, which costs
 # hold buffers at every macro input. Their clock pins are taken off here and hung on the register
@@ -260,6 +289,30 @@ while {[lindex [clock_arrivals clk_fast registers] 3] < $fast_pad_to} {
 }
 detailed_placement
 puts "clock tree: $pads buffers ahead of the clk_fast tree"
+
+# CLK_HALF TOWARDS CLK_QTR
+# The clk_qtr tree is deeper and its clock gates add a stage, so clk_half comes in ahead of it by
+# some 50 ps, near the skew limit between the two on shared paths. Buffers ahead of the clk_half
+# tree, beside its mux, close most of that lead.
+set half_mux [$block findInst $half_clock_root]
+lassign [$half_mux getLocation] mux_x mux_y
+set mux_location [list [expr {double($mux_x) / [$block getDbUnitsPerMicron]}] \
+  [expr {double($mux_y) / [$block getDbUnitsPerMicron]}]]
+set pads 0
+while {[lindex [clock_arrivals clk_qtr registers] 3] - [lindex [clock_arrivals clk_half registers] 3] > $half_qtr_lead} {
+  set loads {}
+  foreach iterm [[[$half_mux findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins [$iterm getName]]
+    }
+  }
+  insert_buffer -buffer_cell $fast_pad_buffer -load_pins $loads -location $mux_location \
+    -buffer_name clkbuf_half_pad -net_name clknet_half_pad
+  estimate_parasitics -placement
+  incr pads
+}
+detailed_placement
+puts "clock tree: $pads buffers ahead of the clk_half tree"
 
 # SCAN CLOCK TO THE ROOT MUXES
 # In shift mode scan_clk enters every tree through the B input of its mux, past the divider and the

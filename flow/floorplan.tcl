@@ -68,7 +68,13 @@ set die_height  [expr {$core_height + 2 * $core_margin}]
 
 puts [format "floorplan: macros %.0f um2, cells %.0f um2, scan growth %.0f um2, planned cells %.0f um2" \
   $macro_area $cell_area $scan_growth $planned_cells]
-puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts [format "floorplan: estimated core %.3f x %.3f um" $core_width $core_height]
+
+set core_width  $frozen_core_width
+set core_height $frozen_core_height
+set die_width   [expr {$core_width + 2 * $core_margin}]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+puts [format "floorplan: frozen core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 
 # OUTLINE, ROWS AND TRACKS
 initialize_floorplan -site $site \

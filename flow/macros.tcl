@@ -134,17 +134,42 @@ foreach tier {south north} {
     set pitch [expr {($group_ux - $group_lx) / $pairs}]
     for {set pair 0} {$pair < $pairs} {incr pair} {
       set pair_lx [expr {$group_lx + $pair * $pitch}]
-      set west_x [expr {$core_lx + ceil(($pair_lx - $core_lx) / $site_width - 1e-6) * $site_width}]
-      set east_x [expr {$pair_lx + $pitch - $macro_w}]
+      set west_x [expr {$pair_lx + $macro_pair_gap / 2.0}]
+      set west_x [expr {$core_lx + ceil(($west_x - $core_lx) / $site_width - 1e-6) * $site_width}]
+      set east_x [expr {$pair_lx + $pitch - $macro_w - $macro_pair_gap / 2.0}]
       set east_x [expr {$core_lx + floor(($east_x - $core_lx) / $site_width + 1e-6) * $site_width}]
       place_on_track [lindex $order $index] $west_x $y [lindex [dict get $orient_of $tier] 0] $direction
       place_on_track [lindex $order [expr {$index + 1}]] $east_x $y [lindex [dict get $orient_of $tier] 1] $direction
       incr index 2
       lappend channels [list $tier [expr {$west_x + $macro_w}] $east_x]
+      lappend tier_spans($tier) [list $west_x [expr {$west_x + $macro_w}]] [list $east_x [expr {$east_x + $macro_w}]]
       if {$tier eq "south"} {
         lappend south_macro_spans [list $west_x [expr {$west_x + $macro_w}]] [list $east_x [expr {$east_x + $macro_w}]]
       }
     }
+  }
+}
+
+lappend tier_spans(north) [list $bay_lx $bay_ux]
+
+# The narrow gaps between neighbouring pairs, and between a tier's ends and the core's edges, keep
+# the macros' M4 obstructions apart. They are too narrow for cells, so their rows go. The bay
+# counts as a span, so that the gaps beside it go too.
+foreach tier {south north} {
+  if {$tier eq "south"} {
+    set tier_ly $core_ly
+    set tier_uy $south_tier_top
+  } else {
+    set tier_ly $north_tier_bottom
+    set tier_uy $core_uy
+  }
+  set previous_ux $core_lx
+  foreach span [concat [lsort -real -index 0 $tier_spans($tier)] [list [list $core_ux $core_ux]]] {
+    lassign $span span_lx span_ux
+    if {$span_lx > $previous_ux + 1e-6 && $span_lx - $previous_ux < $macro_pair_gap + 4 * $site_width} {
+      block_region [list $previous_ux $tier_ly $span_lx $tier_uy]
+    }
+    set previous_ux $span_ux
   }
 }
 
@@ -171,6 +196,11 @@ foreach channel $channels {
 puts [format "macros: clock channel centre at x = %.2f um" $clock_channel_centre]
 
 # SMALL MACROS
+set m5_grid [$block findTrackGrid [$tech findLayer M5]]
+set m5_track_offset [um [lindex [$m5_grid getGridX] 0]]
+set m5_track_pitch  [expr {[um [lindex [$m5_grid getGridX] 1]] - $m5_track_offset}]
+set pin_track_lead  0.018
+
 # The rate buffer sits in the middle of the band, between the read path and the decoder. The line
 # buffer sits near the east pins, with a strip of tapped rows east of it for the pixel ring.
 set band_cy [expr {($south_tier_top + $north_tier_bottom) / 2.0}]
@@ -189,7 +219,29 @@ foreach inst [$block getInsts] {
   } else {
     error "unknown small macro [$inst getName]"
   }
-  set x [expr {$core_lx + floor(($x - $core_lx) / $site_width) * $site_width}]
+  # The pin edge goes midway between two M5 straps, so that the straps' via stacks leave the
+  # pins' escapes on M4 to M6 free.
+  set strap_step  [expr {$m5_pitch / 2.0}]
+  set first_strap [expr {$core_lx + $m5_pitch / 2.0 + $strap_step / 2.0}]
+  set x [expr {$first_strap + round(($x - $first_strap) / $strap_step) * $strap_step}]
+
+  # The signal pins are 24 nm squares on the M4 edge, 24 nm from the ends of the supply pins. An
+  # M5 track over a pin draws a via there whose M4 enclosure reaches the supply pin, so the edge
+  # goes on the nearest site with an M5 track 18 nm outside it and the next 30 nm inside.
+  set site_index [expr {round(($x - $core_lx) / $site_width)}]
+  set best_index {}
+  for {set offset -16} {$offset <= 16} {incr offset} {
+    set edge [expr {$core_lx + ($site_index + $offset) * $site_width}]
+    set lead [expr {fmod($edge - $m5_track_offset + 1000 * $m5_track_pitch, $m5_track_pitch)}]
+    if {abs($lead - $pin_track_lead) < 1e-4 &&
+        ($best_index eq "" || abs($offset) < abs($best_index - $site_index))} {
+      set best_index [expr {$site_index + $offset}]
+    }
+  }
+  if {$best_index eq ""} {
+    error "no site within 16 of x = $x puts an M5 track $pin_track_lead um outside [$inst getName]"
+  }
+  set x [expr {$core_lx + $best_index * $site_width}]
   place_on_track $inst $x [expr {$band_cy - $h / 2.0}] R0 up
   set box [$inst getBBox]
   block_region [list [expr {[um [$box xMin]] - $small_macro_halo}] [expr {[um [$box yMin]] - $small_macro_halo}] \

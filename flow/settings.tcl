@@ -40,6 +40,11 @@ proc save_stage {name} {
 set utilization  0.62
 set aspect_ratio [expr {4.0 / 3.0}]  ;# height over width
 
+# The core is frozen from the routed cell area (specification, Area and outline). The estimate
+# below it is still printed, to show how far the netlist has moved from it.
+set frozen_core_width  333.612
+set frozen_core_height 444.96
+
 # The floorplan counts the scan swap exactly. Clock tree buffers, hold buffers at the
 # fakeram inputs (about five an input) and setup repair add this share of the synthesized
 # cell area on top.
@@ -47,7 +52,8 @@ set cell_growth  0.15
 
 # A margin of 2.16 um is a whole number of rows, sites and M4 tracks.
 set core_margin  2.16
-set row_halo_x   0.0
+# Rows stop 4 sites short of a macro's side, so that no rail end meets its obstruction.
+set row_halo_x   0.216
 set row_halo_y   1.08
 set tap_distance 25
 
@@ -62,6 +68,8 @@ set keepout_layers  {M1 M2 M3 M4}
 set frame_tier_slices {south {0 1 2 3} north {4 5 6 7}}
 set buffers_per_slice 3
 set small_macro_halo  2.16
+# Between neighbouring pairs, more than the M4 spacing from one macro's obstruction to the next.
+set macro_pair_gap    0.432
 
 # PINS
 set pin_layer_horizontal M4
@@ -80,10 +88,12 @@ set m5_width      0.12
 set m5_pitch      5.4
 set m6_width      0.288
 set m6_pitch      5.4
+# Sign-off takes M7 to M9 at 0.4 ohm a square, so the mesh that spreads each bump's current is
+# dense (run 10).
 set m7_width      0.544
-set m7_pitch      21.6
+set m7_pitch      10.8
 set top_width     1.6
-set top_pitch     25.2
+set top_pitch     8.4
 # Cut pitches keep the via arrays inside the deck's spacing rules.
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
@@ -246,12 +256,16 @@ proc report_insertion {title} {
 
 # CLOCK TREE
 # SLVT buffers take about 45 ps off the divided clocks against LVT, which the insertion allocation
-# needs. The register ring's tree has no allocation, so it is turned back to LVT afterwards.
-set divider_flop_cell     SDFHx4_ASAP7_75t_L
+# needs, and so do the divider flops, the clock muxes and the clock gates in SLVT. The register
+# ring's tree has no allocation, so it is turned back to LVT afterwards.
+set divider_flop_cell     SDFHx4_ASAP7_75t_SL
+set clock_path_muxes      {u_clock_reset.u_mux_fast.u_cell u_clock_reset.u_mux_half.u_cell u_clock_reset.u_mux_qtr.u_cell}
+set clock_gate_cells      {^ICGx\d+_ASAP7_75t_R$}  ;# a regular expression
+set clock_gate_count      6
 set divider_inverter_cell INVx4_ASAP7_75t_SL
 set tree_root_buffer      BUFx24_ASAP7_75t_SL
 set tree_buffers          {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
-set tree_macro_buffer     BUFx12f_ASAP7_75t_SL
+set tree_macro_buffer     BUFx24_ASAP7_75t_SL
 set tree_max_skew         30
 set fast_clock_root       u_clock_reset.u_mux_fast.u_cell
 set ring_clock_root       u_clock_reset.u_mux_ring.u_cell
@@ -264,6 +278,8 @@ set scan_clock_muxes {
 }
 set fast_pad_buffer       BUFx12f_ASAP7_75t_L
 set fast_pad_to           360  ;# ps, mean clk_fast insertion, 20 ps under its target for routing
+set half_clock_root       u_clock_reset.u_mux_half.u_cell
+set half_qtr_lead         40   ;# ps, largest lead of the mean clk_half arrival on clk_qtr's
 set setup_margin          30  ;# ps, for the ingress inputs, whose hold padding comes later
 set hold_margin           10
 

@@ -16,6 +16,10 @@ insertion and skew          two clk_half tree buffers turned to BUFx2           
 domain pairs                the same database                                    ``CHECK FAIL (FF: clk_fast to clk_half hold, ...)``
 SLVT share                  every RVT cell turned to SLVT                        ``SLVT share 72.33% of cells, limit 28%: FAIL``
 route figures               the final log with clk_fast WNS made negative        ``FAIL: route_setup_func_clk_fast -10.5 ps``
+scan exit (run 11)          the routed netlist, ring reset synchronizer tied off ``FAIL ring commit: commit_request 1 commit_busy 1 after the ring reset``
+scan exit (run 11)          ring_rst_n applied after the functional reset        ``FAIL commit: functional side takes a commit (commit_acknowledge 1, ...)``
 =========================== ==================================================== =========================================================================
 
 The insertion and skew script also fails when its parasitics file is missing, and the route figures check fails when its log is missing or lacks the router, setup or hold lines.
+
+The scan-exit simulation also fails on every seed when ring_rst_n is left out (``+ring_reset_cycles=0``), and fails as a whole when no seed leaves a commit pending on the ring side, since such a run would not test the hazard. Releasing rst_n one ring_clk edge after ring_rst_n falls does not make it fail: the ring reset clears the pending request about 20 ns after ring_rst_n falls, while the functional side can take a request only about 24.5 ns after the rst_n release (the 32-cycle extension and the synchronizer). That margin is the design's, so the late order stands as the failing case.
