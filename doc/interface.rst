@@ -145,7 +145,7 @@ Requests that meet
 Case                                             Outcome
 ================================================ =================================================================
 Frame store read and write on one buffer          The read wins. The write waits in the write queue.
-Commit and a frame start in the same cycle        The frame takes the set that was active before the commit.
+Commit and a frame start in the same cycle        The commit is taken and the frame's copy holds the new set. From the next clk_half cycle on, a commit that changes the geometry is rejected.
 Register write and commit                         A commit takes the staged values as they are when the write to COMMIT reaches the tile. A later write changes only the staged copy.
 fsync_frame and a writer frame start              The writer's new buffer is never D or N, so either order gives the same choice for the reader. A frame that starts in the same cycle is not a candidate.
 ECC injection and a frame store write             The injection applies to the first code word that enters the write queue after the arm has crossed to clk_half.

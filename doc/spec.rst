@@ -114,7 +114,7 @@ Writer
 A frame of this column starts at the chunk of this column with the frame flag. Its frame start event comes from the end of that chunk on the ring and is handled in order with the other events:
 
 - W becomes the lowest buffer that is neither D nor N. With three buffers one is always free.
-- The active parameter set is copied into the buffer. frame_started goes high one cycle before the first copy, so that a commit in the same cycle as the copy is taken whole by the copy and any later geometry change is rejected.
+- The active parameter set is copied into the buffer one clk_half cycle after the frame start is handled. frame_started goes high in that cycle, so a commit taken in the cycle of the frame start goes whole into the copy, and a geometry change from the next cycle on is rejected.
 - A frame still in progress is abandoned and its line count stays frozen.
 
 The words of the frame are written at word addresses 0, 1, 2 and on, 15 words per 8 lines (2,025 words for 1,080 lines). The first word of a frame (queue_first) waits at the head of the write queue until its frame start has been handled. This is the only write stall besides a read on the same buffer. Because the first 256-bit word is complete 7 ring words before the end of its chunk, the wait is short. The unit simulation measured at most 5 clk_half cycles, and the arbitration model shows that up to 7 cycles are safe at the peak ingress rate. Words that belong to no started frame are dropped, as are words beyond the frame's size. For recovery after a reset in the middle of a chunk, a first word that sees no frame start within 31 cycles is dropped with the rest of its frame, and a frame start that sees no first word within 31 cycles lapses.
@@ -562,6 +562,8 @@ What is not verified
 * No VESA conformance streams are available. The decoder is checked only against our model and its encoder, and compliance with the VESA bit stream is not claimed.
 * The SRAM models are typical-only, so the read path timing, the macro hold margins and the IR figures that rest on them are estimates.
 * The Murphi models run at their smallest size, and larger configurations are covered only by the testbench.
+* Two mutants of the general draw survive: bit 7 of the decoder's cycle count held at 0, and a history push on every decoder clock. Both show only if the decoder waits in the middle of a line, which no stimulus within this specification causes, since the rate buffer is fed two entries a clk_qtr cycle and a group takes at most three mux words.
+* The interface sets no minimum time from the last fsync_line of a frame to the next fsync_frame. A decision taken while the last line still decodes would restart the rate buffer under the decoder. This case is not simulated.
 
 Decoding process
 ----------------

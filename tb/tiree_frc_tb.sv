@@ -2035,6 +2035,35 @@ module tiree_frc_tb;
       check_counters("long row times");
     endtask
 
+    // A writer at 650 cycles a line is sampled with 34 lines of slices of 16
+    // written. The acceptance test takes the 32 lines and the time of the last
+    // whole row and passes by about 7%, where the same test at line 30 would
+    // refuse the frame. The frame is then shown from row 0.
+    localparam int STEADY = 650;
+
+    static task automatic replay_between_rows();
+      longint start;
+      longint frame;
+      int underruns;
+      underruns = model_underruns;
+      frame = frame_at(1);
+      start = -1;
+      while (start < 0) begin
+        if (frame - 34 * STEADY - ring_line_cycles() >= ing_next_slot() + 64) begin
+          start = plan_write(frame - 34 * STEADY - ring_line_cycles(), 0, 47, STEADY, 16, 1'b1);
+          if (start + 31 * STEADY + ring_line_cycles() > frame - 2 * STEADY)
+            start = -1;
+        end
+        if (start < 0)
+          frame += frame_cycles();
+      end
+      write_lines(0, 47, start, STEADY, 1'b1, TALL, 0);
+      finish_frame(frame);
+      expect_rows("two rows at the sample, between rows", 0, 2, TALL, 0);
+      expect_underruns("two rows at the sample, between rows", underruns);
+      check_counters("two rows at the sample, between rows");
+    endtask
+
     static task automatic run_replay();
       longint base;
       longint start;
@@ -2099,6 +2128,7 @@ module tiree_frc_tb;
 
       replay_fallback_buffer();
       replay_long_rows();
+      replay_between_rows();
       finish_run();
     endtask
 
@@ -2148,6 +2178,40 @@ module tiree_frc_tb;
       if (start < ing_next_slot() + 16)
         start = ing_next_slot() + 16;
       write_lines(0, 7, start, ring_line_cycles(), 1'b1, FULL, 8 * content);
+    endtask
+
+    // Row 0 of a frame of content `content` ends `offset` cycles after the
+    // drive of fsync_frame at `frame`, and rows 1 to 7 follow at the ring rate.
+    static task automatic frame_sample_write(input longint frame, input int content, input int offset);
+      longint target;
+      target = frame + offset;
+      wr_gap[7] = 600;
+      write_lines(0, 6, target - 600 - 8 * ring_line_cycles(), ring_line_cycles(), 1'b1, FULL, 8 * content);
+      write_lines(7, 7, target - 600 - ring_line_cycles(), ring_line_cycles(), 1'b0, FULL, 8 * content);
+      wr_gap[7] = 0;
+      write_lines(8, 63, target, ring_line_cycles(), 1'b0, FULL, 8 * content);
+    endtask
+
+    // fsync_frame is sampled on the same cycle as fsync_line. Row 0 of a new
+    // frame that ends one cycle before the row threshold makes the frame a
+    // candidate, which is taken. The next frame's row 0 ends on the threshold,
+    // so that frame is no candidate and the one before stays on the panel.
+    // `frame` is the panel frame now running.
+    static task automatic frame_sample_trials(input longint frame, input int threshold, input int content);
+      for (int r = 0; r < 8; r++) begin
+        probe_a[r] = source_of(FULL, 8 * content + r);
+        probe_b[r] = source_of(FULL, 8 * (1 - content) + r);
+      end
+      frame_sample_write(frame + frame_cycles(), content, threshold - 1);
+      frame_sample_write(frame + 2 * frame_cycles(), 1 - content, threshold);
+      finish_frame(frame + frame_cycles());
+      for (int r = 0; r < 8; r++)
+        if (!last_hit_a[r] || last_hit_b[r])
+          fail($sformatf("row 0 ending at fsync_frame + %0d: row %0d is not from the new frame", threshold - 1, r));
+      finish_frame(frame + 2 * frame_cycles());
+      for (int r = 0; r < 8; r++)
+        if (!last_hit_a[r] || last_hit_b[r])
+          fail($sformatf("row 0 ending at fsync_frame + %0d: row %0d is not from the frame before", threshold, r));
     endtask
 
     static task automatic alignment_setup(input int column);
@@ -2264,6 +2328,7 @@ module tiree_frc_tb;
       if (low == -600 || high == 900 || high - low != 1)
         fail($sformatf("decision threshold at column 0 not bracketed (%0d to %0d)", low, high));
       $display("column 0: a row counts when the chunk of LAST_COLUMN ends before fsync_line + %0d cycles", threshold - 1);
+      frame_sample_trials(frame, threshold, 1 - (trials - 1) % 2);
       for (int column = 1; column <= 2; column++) begin
         alignment_setup(column);
         for (int r = 1; r < 8; r++)
@@ -2275,6 +2340,88 @@ module tiree_frc_tb;
       end
       model_guard = 1'b1;
       finish_run();
+    endtask
+
+    // COMMIT AGAINST THE FIRST FRAME START
+    // After a functional reset, a commit with another geometry is taken up to
+    // the clk_half cycle in which the first frame start is handled, and that
+    // frame copies the set active after it. Each trial resets, sends COMMIT on
+    // a ring_clk edge at one fixed phase of clk_fast and of the divided clocks,
+    // and starts an 8-line frame `offset` cycles after that edge. The committed
+    // picture has 8 lines and the reset set 1080, so the frame completes if and
+    // only if the commit was taken.
+    static task automatic commit_race_trial(input int offset, inout int phase, output bit rejected, output bit completed);
+      int length;
+      longint at;
+      longint post;
+      logic [31:0] status;
+      logic [31:0] counts;
+
+      // the reset sequence ends on a multiple of 500 cycles
+      length = 8;
+      at = cycle + 100;
+      while ((at + length + 1 + end_delay) % 500 != 0)
+        at++;
+      functional_reset(length, at);
+      wait_locked();
+
+      // 34 ring_clk cycles are exactly 500 clk_fast cycles at the bench's
+      // periods, so COMMIT goes out one such span after an edge of the phase
+      // found in the first trial, and the frame is queued before that edge
+      @(posedge ring_clk);
+      while (phase >= 0 && (cycle - seq_end) % 500 != phase)
+        @(posedge ring_clk);
+      phase = int'((cycle - seq_end) % 500);
+      post = cycle + 500;
+      write_lines(0, 7, post + offset, ring_line_cycles(), 1'b1, SHORT_A, 0);
+      repeat (34) @(posedge ring_clk);
+      if (cycle != post)
+        fail($sformatf("bench: COMMIT edge at cycle %0d, planned for %0d", cycle, post));
+      ring_post = ring_packet(1'b1, tile_column, R_COMMIT, 32'h1);
+      ring_posted = 1'b1;
+
+      writer_drain();
+      wait_commit_idle();
+      wait_quiet_status();
+      reg_read(R_STATUS, status);
+      reg_read(R_FRAME_COUNTS, counts);
+      rejected = status[1];
+      completed = counts[15:0] != 16'h0;
+      if (rejected)
+        reg_write(R_STATUS, 32'h2);
+    endtask
+
+    static task automatic commit_race_sweep(input int first, input int last);
+      int phase;
+      int taken;
+      int refused;
+      bit rejected;
+      bit completed;
+      string verdict;
+      phase = -1;
+      taken = 0;
+      refused = 0;
+      program_set(SHORT_A, (8 << 16) | 8, 23);
+      for (int offset = first; offset <= last; offset++) begin
+        commit_race_trial(offset, phase, rejected, completed);
+        if (rejected) begin
+          verdict = "rejected";
+          refused++;
+        end else begin
+          verdict = "taken";
+          taken++;
+        end
+        if (completed)
+          $display("frame start %0d cycles after COMMIT: commit %s, frame complete", offset, verdict);
+        else
+          $display("frame start %0d cycles after COMMIT: commit %s, frame incomplete", offset, verdict);
+        if (rejected && completed)
+          fail($sformatf("frame start %0d cycles after COMMIT: the commit was rejected but the frame completed", offset));
+        if (!rejected && !completed)
+          fail($sformatf("frame start %0d cycles after COMMIT: the commit was taken but the frame kept the old picture height", offset));
+      end
+      if (taken == 0 || refused == 0)
+        fail($sformatf("bench: frame starts %0d to %0d cycles after COMMIT do not cross the commit", first, last));
     endtask
 
     // PARAMS
@@ -2377,6 +2524,9 @@ module tiree_frc_tb;
       end
       finish_frame(frame_at(1));
       check_counters("end of params");
+
+      // a commit with another geometry against the first frame start
+      commit_race_sweep(-8, 6);
       finish_run();
     endtask
 
@@ -2443,6 +2593,20 @@ module tiree_frc_tb;
         finish_frame(frame_at(1));
         expect_rows("short picture repeated", 0, heights[i] / 8 - 1, cases[i], 0);
         check_counters($sformatf("picture of %0d lines", heights[i]));
+      end
+
+      // words past the picture height are dropped, and the next frame is stored
+      begin
+        longint start;
+        start = plan_write(ing_next_slot() + 64, 0, 31, ring_line_cycles(), 8, 1'b0);
+        write_lines(0, 31, start, ring_line_cycles(), 1'b1, SHORT_A, 0);
+        writer_drain();
+        finish_frame(frame_at(1));
+        expect_rows("picture sent with 8 extra lines", 0, 2, SHORT_A, 0);
+        write_frame(SHORT_B, 0);
+        finish_frame(frame_at(1));
+        expect_rows("frame after the extra lines", 0, 2, SHORT_B, 0);
+        check_counters("after a picture with extra lines");
       end
 
       // an illegal write does not disturb the active set
