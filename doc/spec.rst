@@ -444,6 +444,8 @@ Total, against 450                               445
 
 clk_fast has 60 + 45 + 270 = 375 ps against 380. A clock tree trial on the first placed netlist checks the allocation. If it misses, the fallback is to derive the divided clocks with clock gates at the clk_fast root, enabled from the counter, which saves about 60 ps. That change is an architecture change and is reviewed before it is made.
 
+The routed layout meets the allocation without the fallback (run 11). The root and divided scan muxes, the divider flops and the decoder's clock gates are SLVT, and pad buffers ahead of the clk_half tree keep its mean arrival within 40 ps of clk_qtr's, so that the skew between the two on shared paths stays inside 60 ps. Insertion is 345 to 353 ps on clk_fast, 399 to 428 ps on clk_half and 422 to 450 ps on clk_qtr, macros included.
+
 Throughput
 ~~~~~~~~~~
 
@@ -455,7 +457,7 @@ Throughput
 Vt mix
 ~~~~~~
 
-Flops and clock buffers are LVT, with SLVT clock buffers where the insertion allocation needs them. Logic is RVT or LVT, and SLVT is used only where repair needs it, at most 28% of cells.
+Flops are LVT except the two divider flops. The divider flops, the clock muxes and gates in the clock path and the tree buffers of clk_fast, clk_half and clk_qtr are SLVT, which the insertion allocation needs, and the ring_clk tree is LVT. Logic is RVT or LVT, and SLVT is used only where repair needs it, at most 28% of cells.
 
 Floorplan
 ---------

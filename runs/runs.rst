@@ -12,6 +12,9 @@ Run                        Stage reached   WNS (ps)   TNS (ps)  Hold (ps) Overfl
 07 first full sign-off     sign-off        -2.6 SO    -3.9 SO   -1.3 SO   0           n/a       n/a
 08 ECO margins             fill            +19.0 SO   0         +3.9 SO   0           0 (1245)  10,068 cells
 09 landing check           fill            +25.9      0         +8.1      0           0 (1245)  n/a
+10 grid, gaps, clock cells fill, GDS       +13.2      0         +8.2      0           0 (0)     9,994 cells
+11 clock balance, sign-off sign-off        +21.1 SO   0         +4.5 SO   0           0 (0)     10,103 cells
+12 mutant survivors        bench, mutants  n/a        n/a       n/a       n/a         n/a       n/a
 ========================== =============== ========== ========= ========= =========== ========= ================
 
 WNS is the worst setup slack at SS over all clocks, and hold the worst at FF over both modes. SO marks a figure of the sign-off command; the rest come from the flow's own reports. DRC counts the router's markers on signal wires, with its markers on supply straps in brackets. Area is the standard cell area, or the utilization where no area was reported.
@@ -26,3 +29,6 @@ Each record below says what the run decided:
 * 06_landing_check: the landing script on a clean checkout
 * 07_first_full_signoff: the first full sign-off run and its misses, and run 08, the slack check after the ECO margins that it called for
 * 09_landing_check_after_eco_margins: the landing script after the ECO margins
+* 10_grid_gaps_and_clock_cells: the dense top mesh, the macro gaps, the small macros' pin edge and the SLVT clock path cells
+* 11_clock_balance_and_full_signoff: the clk_half balance, the frozen outline and the second full sign-off run
+* 12_mutant_survivors: the testbench checks that kill the four control survivors
