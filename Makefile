@@ -175,13 +175,15 @@ early: $(FLOW_DIR)/4_place.def
 
 # SIGN-OFF
 # The command judges the final layout, then our own scripts measure what it does not. Every part
-# runs even when an earlier one fails, and the target fails if any did.
+# runs even when an earlier one fails, and the target fails if any did. SIGNOFF_ARGS=--record
+# writes the run's figures to runs/signoff.csv, which is then committed.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 SIGNOFF_OUT  := $(BUILD)/signoff/$(TOP)
 
 signoff: $(FLOW_DIR)/9_final.gds $(FLOW_DIR)/9_final.v
 	rc=0; \
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || rc=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || rc=1; \
 	$(MAKE) --no-print-directory signoff-scripts || rc=1; \
 	$(MAKE) --no-print-directory sim-clocks sim-reset CHECK_NETLIST=$(FLOW_DIR)/9_final.v || rc=1; \
 	$(MAKE) --no-print-directory sim-scan SCAN_NETLIST=$(FLOW_DIR)/9_final.v || rc=1; \

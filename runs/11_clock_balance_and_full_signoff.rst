@@ -31,7 +31,7 @@ The core is now fixed at 333.612 x 444.960 um, derived in the specification (Are
 Full sign-off run
 -----------------
 
-``signoff run signoff/tiree_frc.toml -j 6`` ran on this layout from a copy of the tree, so that the flow could go on in the working tree. Lines from its report:
+``signoff run signoff/tiree_frc.toml -j 6`` ran on this layout from a copy of the tree, so that the flow could go on in the working tree. It took 86 minutes, most of it in drc. Its verdict was SIGNOFF FAIL on three items only: gatesim and ir passed every run and rail but failed on their pending rows, which no longer matched a miss, and record found no row in runs/signoff.csv. The pending rows were then cleared, and run 13 records the figures. Lines from its report:
 
 ======================== ======== =========================================================================
 Check                    Result   Lines from the report
@@ -50,6 +50,12 @@ gatesim                  pass     22 of 23 items; the failing one asked to remov
 ir                       pass     VDD 1.33% (9.3 mV), VSS 0.80% (5.6 mV); failed only on its stale row
 constrained, clocks      pass
 sdc, exceptions          pass
+routing                  pass     5 of 5 items
+mutants                  pass     2 of 2 items, with the testbench before run 12's checks
+drc                      pass     3 of 3 items, on 306 of the die's 1530 windows; 215070 markers in 15 rules
+                                  that stock blocks break too, not judged
+goals                    pass     3 of 3 items
+record                   error    runs/signoff.csv has no row for tiree_frc yet
 ======================== ======== =========================================================================
 
 Slack from the sign-off timing, worst over all clocks, in ps (no endpoint fails, so every TNS is 0):
