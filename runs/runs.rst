@@ -15,6 +15,7 @@ Run                        Stage reached   WNS (ps)   TNS (ps)  Hold (ps) Overfl
 10 grid, gaps, clock cells fill, GDS       +13.2      0         +8.2      0           0 (0)     9,994 cells
 11 clock balance, sign-off sign-off        +21.1 SO   0         +4.5 SO   0           0 (0)     10,103 cells
 12 mutant survivors        bench, mutants  n/a        n/a       n/a       n/a         n/a       n/a
+13 make signoff            SIGNOFF PASS    +21.1 SO   0         +4.5 SO   0           0 (0)     10,103 cells
 ========================== =============== ========== ========= ========= =========== ========= ================
 
 WNS is the worst setup slack at SS over all clocks, and hold the worst at FF over both modes. SO marks a figure of the sign-off command; the rest come from the flow's own reports. DRC counts the router's markers on signal wires, with its markers on supply straps in brackets. Area is the standard cell area, or the utilization where no area was reported.
@@ -32,3 +33,4 @@ Each record below says what the run decided:
 * 10_grid_gaps_and_clock_cells: the dense top mesh, the macro gaps, the small macros' pin edge and the SLVT clock path cells
 * 11_clock_balance_and_full_signoff: the clk_half balance, the frozen outline and the second full sign-off run
 * 12_mutant_survivors: the testbench checks that kill the four control survivors
+* 13_signoff_pass: make signoff, with SIGNOFF PASS and every own script passing, and the recorded figures
