@@ -565,6 +565,8 @@ What is not verified
 * The SRAM models are typical-only, so the read path timing, the macro hold margins and the IR figures that rest on them are estimates.
 * The Murphi models run at their smallest size, and larger configurations are covered only by the testbench.
 * Two mutants of the general draw survive: bit 7 of the decoder's cycle count held at 0, and a history push on every decoder clock. Both show only if the decoder waits in the middle of a line, which no stimulus within this specification causes, since the rate buffer is fed two entries a clk_qtr cycle and a group takes at most three mux words.
+* The sign-off DRC judges a sample of a fifth of the die's 10 um windows, and the rest of the GDS has not been run through the deck.
+* clk_qtr meets its 450 ps insertion limit with no margin (449.5 ps at the line buffer's clock pin, run 13).
 * The interface sets no minimum time from the last fsync_line of a frame to the next fsync_frame. A decision taken while the last line still decodes would restart the rate buffer under the decoder. This case is not simulated.
 
 Decoding process
