@@ -84,3 +84,10 @@ max = 3
 [[goal]]
 figure = "bench_pixel_latency"
 max = 3
+
+# OUTLINE AT RTL FREEZE
+# Die 337.932 x 449.280 um, 4:3 tall, from 62% utilization of the frozen design's cells and macros.
+
+[[goal]]
+figure = "die_area_um2"
+max = 151830
