@@ -81,4 +81,43 @@ sim-reset: $(if $(CHECK_NETLIST),$(CHECK_VT_CELLS))
 	if [ $$rc -eq 0 ] && grep -qx 'CHECK PASS' $$log; then echo "CHECK PASS"; \
 	else echo "CHECK FAIL (exit $$rc, log $$log)"; exit 1; fi
 
+# DIVIDED CLOCK TRACE
+# The divided-clock bench on the routed netlist for every seed, in two states from a random start,
+# with cell timing off. The first seed also writes its waveform. scripts/divided_edges.py lists
+# the divided rises and fails when a rise is off its grid or an offset differs between seeds.
+TRACE_NETLIST ?= $(or $(FLOW_DIR),build/flow)/9_final.v
+TRACE_DIR     ?= $(CHECK_DIR)/trace
+TRACE_SEEDS   ?= $(CHECK_SEEDS)
+TRACE_VCD      = $(TRACE_DIR)/divided_clocks.vcd
+TRACE_EXCERPT  = $(TRACE_DIR)/divided_clocks.txt
+TRACE_FLAGS    = -nospecify --timescale 1ns/1ps -I $(CHECK_INCLUDE) -I tests/clocks \
+                 --threads 1 --build-threads 2 +define+NETLIST
+
+.PHONY: sim-clocks-trace
+
+sim-clocks-trace: $(CHECK_VT_CELLS)
+	@test -n "$(CHECK_RVT_CELLS)" || { echo "no cell models in $(CHECK_KIT_VERILOG)"; echo "CHECK FAIL"; exit 1; }
+	@test -s $(TRACE_NETLIST) || { echo "missing $(TRACE_NETLIST) (make final writes it)"; echo "CHECK FAIL"; exit 1; }
+	@mkdir -p $(TRACE_DIR)
+	@rm -f $(TRACE_DIR)/seed_*.log $(TRACE_VCD) $(TRACE_EXCERPT)
+	@printf '%s\n' $(TRACE_NETLIST) $(CHECK_MODELS) $(CHECK_RVT_CELLS) $(CHECK_VT_CELLS) \
+	  tests/clocks/divided_clocks_tb.sv > $(TRACE_DIR)/files.f
+	@failed=0; \
+	for seed in $(TRACE_SEEDS); do \
+	  log=$(TRACE_DIR)/seed_$$seed.log; rc=0; trace=""; \
+	  if [ $$seed = $(firstword $(TRACE_SEEDS)) ]; then trace=+trace=$(TRACE_VCD); fi; \
+	  timeout $(CHECK_TIMEOUT) $(SIM) sim $(TRACE_FLAGS) -f $(TRACE_DIR)/files.f \
+	    --top divided_clocks_tb --seed $$seed --two-state=random:$$seed --two-state-module $(CHECK_TOP) \
+	    +seed=$$seed +first_edge=$(CHECK_FIRST_EDGE) $$trace > $$log 2>&1 || rc=$$?; \
+	  if [ $$rc -ne 0 ] || ! grep -qx 'CHECK PASS' $$log; then \
+	    echo "seed $$seed: bench failed (exit $$rc, log $$log)"; failed=1; \
+	    grep -m 4 '^FAIL\|: error' $$log | sed 's/^/    /' || true; \
+	  fi; \
+	done; \
+	python3 scripts/divided_edges.py --first-edge $(CHECK_FIRST_EDGE) --netlist $(TRACE_NETLIST) \
+	  --trace $(TRACE_VCD) --out $(TRACE_EXCERPT) $(foreach seed,$(TRACE_SEEDS),$(TRACE_DIR)/seed_$(seed).log) \
+	  > $(TRACE_DIR)/edges.log || failed=1; \
+	cat $(TRACE_DIR)/edges.log; \
+	if [ $$failed -ne 0 ]; then echo "sim-clocks-trace: CHECK FAIL (logs in $(TRACE_DIR))"; exit 1; fi
+
 .DEFAULT_GOAL := $(CHECK_GOAL)
