@@ -206,3 +206,4 @@ include tools/eqcheck.mk
 include tools/checks.mk
 include tools/scan.mk
 include mk/checks_signoff.mk
+include mk/divided_clocks.mk

@@ -14,6 +14,7 @@ module divided_clocks_tb;
   localparam int CLOCK_STOP_EDGE = 2;       // rst_n is registered once before it clears the divider
   localparam int OBSERVE_EDGES = 64;
   localparam int PHASES = 3;
+  localparam int RISES_LISTED = 12;
 
   // CLOCKS, RESETS AND STRAPS
   logic clk_fast = 1'b0;
@@ -153,7 +154,14 @@ module divided_clocks_tb;
 
   figures_t figures[PHASES];
   string phase_names[PHASES] = '{"power-up", "warm", "scan exit"};
+  string phase_tags[PHASES] = '{"power-up", "warm", "scan-exit"};
   int phase = 0;
+
+  // First divided rises of each phase, as clk_fast edge numbers
+  int half_rise_edges[PHASES][RISES_LISTED];
+  int qtr_rise_edges[PHASES][RISES_LISTED];
+  int half_listed[PHASES] = '{default: 0};
+  int qtr_listed[PHASES] = '{default: 0};
 
   function automatic string pad(string text, int width);
     string padded = text;
@@ -242,6 +250,11 @@ module divided_clocks_tb;
 
       if (figures[phase].first_edge < 0 && (half_rose || qtr_rose || half_level !== 1'b0 || qtr_level !== 1'b0))
         figures[phase].first_edge = n;
+
+      if (half_rose && half_listed[phase] < RISES_LISTED)
+        half_rise_edges[phase][half_listed[phase]++] = n;
+      if (qtr_rose && qtr_listed[phase] < RISES_LISTED)
+        qtr_rise_edges[phase][qtr_listed[phase]++] = n;
 
       // Divided waveform
       if (figures[phase].first_edge > 0) begin
@@ -386,13 +399,25 @@ module divided_clocks_tb;
     scan_mode = 1'b0;
   endtask
 
+  function automatic string edge_list(int edges[RISES_LISTED], int count);
+    string text = "";
+    for (int k = 0; k < count; k++)
+      text = {text, $sformatf(" %0d", edges[k])};
+    return text;
+  endfunction
+
   // SEQUENCE
   initial begin
     int seed;
     int gap;
+    string trace_file;
 
     if ($value$plusargs("seed=%d", seed))
       process::self().srandom(seed);
+    if ($value$plusargs("trace=%s", trace_file)) begin
+      $dumpfile(trace_file);
+      $dumpvars(0, clk_fast, rst_n, ring_rst_n, scan_mode, half_clock, qtr_clock);
+    end
     void'($value$plusargs("skew_limit=%f", skew_limit));
     void'($value$plusargs("first_edge=%d", expected_first_edge));
 
@@ -432,6 +457,14 @@ module divided_clocks_tb;
     $display("FIRST_EDGE %0d", figures[0].first_edge);
     $display("RELEASE_EDGE %0d", figures[0].fast_release);
     $display("MAX_SKEW_NS %0.3f", max_skew);
+
+    // Rise lists, one line a clock and phase, then each phase's rst_n low edges, first rise and release
+    for (int p = 0; p < PHASES; p++) begin
+      $display("RISES %s clk_half%s", phase_tags[p], edge_list(half_rise_edges[p], half_listed[p]));
+      $display("RISES %s clk_qtr%s", phase_tags[p], edge_list(qtr_rise_edges[p], qtr_listed[p]));
+      $display("PHASE %s %0d %0d %0d", phase_tags[p], figures[p].low_edges, figures[p].first_edge,
+               figures[p].fast_release);
+    end
 
     if (failures == 0) begin
       $display("CHECK PASS");
