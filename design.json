@@ -86,7 +86,8 @@
       "+test=reset_traffic",
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2",
-      "+test=reset_min +seed=3"
+      "+test=reset_min +seed=3",
+      "+test=frame_gap"
     ]
   },
   "spec": "doc/spec.rst",

@@ -77,6 +77,10 @@ fsync_line  One-cycle pulse per active line. Pulse j after fsync_frame starts th
 
 The first fsync_line of a panel frame comes at least one line time (1,378 clk_qtr cycles in production) after fsync_frame. A panel frame has picture_height fsync_line pulses. The tile decides which stored frame a panel frame shows at fsync_frame, and checks each slice row at the fsync_line of its first line (see the specification, Buffer control).
 
+fsync_frame must come at least 51 clk_qtr cycles after the last fsync_line of a panel frame when CAPABILITY reports one pixel per cycle, and at least 25 cycles after it at two. At three pixels per cycle it may come in the same cycle as that fsync_line. The decision restarts the rate buffer, and these limits keep the restart behind the last rate buffer read of the last line, even when buffer control holds the line's command for a frame completion. The ring marker of the last line may follow fsync_frame.
+
+If fsync_frame comes earlier, the restart can reach the decoder while it still reads the last line. The decoder then waits for rate buffer entries that are never written again. In a picture of 24 lines or more, the last line carries black, and from then on the column shows the line before it in every even ring line and black in every odd one, until rst_n. Buffer control goes on as usual, and so do FRAME_COUNTS and DISPLAY. In a shorter picture the pixels of the column are undefined until rst_n.
+
 Register ring (ring_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

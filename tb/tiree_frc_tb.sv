@@ -385,6 +385,22 @@ module tiree_frc_tb;
   int frames_started = 0;
   int frames_done = 0;
 
+  // A panel frame may end before the last fsync_line or ring markers of its
+  // lines have been sent. They then follow the next fsync_frame, and those
+  // ring lines are expected from the panel frame that they belong to.
+  int tail_line_at = -1;
+  int tail_marker_at [$];
+  int tail_marker_line [$];
+  bit seq_marker_tail = 1'b0;
+  bit pix_tail = 1'b0;
+
+  // A decoder stalled in the last line of a panel frame leaves the line
+  // before it in one half of the line buffer and nothing in the other.
+  bit stall_at_wrap = 1'b0;
+  bit decoder_stalled = 1'b0;
+  int stall_source = -1;
+  int stall_line = 0;
+
   // Probe rows compare every row of a panel frame against two candidate
   // sources instead of the model's prediction. Results of the last
   // finished panel frame are kept.
@@ -781,6 +797,11 @@ module tiree_frc_tb;
     fsync_frame = 1'b0;
     fsync_line = 1'b0;
     ing_queue.delete();
+    tail_line_at = -1;
+    tail_marker_at.delete();
+    tail_marker_line.delete();
+    stall_at_wrap = 1'b0;
+    decoder_stalled = 1'b0;
     ing_hold = 1'b1;
     hold_word = 0;
     ing_quiet_from = cycle + 2;
@@ -1008,10 +1029,12 @@ module tiree_frc_tb;
     line_pulse = 1'b0;
     marker = 1'b0;
     marker_line = -1;
+    seq_marker_tail = 1'b0;
     if (!seq_on)
       return;
     if (seq_t == 0) begin
       frame_pulse = 1'b1;
+      pix_tail = 1'b1;                  // a ring line in progress belongs to the frame before
       seq_frame_at = cycle;
       frames_started++;
       if (probe_rows)
@@ -1021,6 +1044,20 @@ module tiree_frc_tb;
         end
       model_fsync_frame(cycle);
     end
+
+    // trailing pulse and markers of the panel frame before
+    if (seq_t == tail_line_at) begin
+      line_pulse = 1'b1;
+      model_fsync_line(seq_lines - 1, cycle);
+      tail_line_at = -1;
+    end
+    if (tail_marker_at.size() > 0 && seq_t == tail_marker_at[0]) begin
+      marker = 1'b1;
+      marker_line = tail_marker_line.pop_front();
+      seq_marker_tail = 1'b1;
+      void'(tail_marker_at.pop_front());
+    end
+
     if (seq_t >= seq_period && seq_t % seq_period == 0) begin
       j = seq_t / seq_period - 1;
       if (j < seq_lines) begin
@@ -1048,6 +1085,20 @@ module tiree_frc_tb;
           last_hit_a[r] = hit_a[r];
           last_hit_b[r] = hit_b[r];
         end
+      if (seq_lines * seq_period >= seq_frame_len)
+        tail_line_at = seq_lines * seq_period - seq_frame_len;
+      for (int l = 0; l < seq_lines; l++) begin
+        if ((l + 1) * seq_period + seq_marker >= seq_frame_len) begin
+          tail_marker_at.push_back((l + 1) * seq_period + seq_marker - seq_frame_len);
+          tail_marker_line.push_back(l);
+        end
+      end
+      if (stall_at_wrap) begin
+        decoder_stalled = 1'b1;
+        stall_source = last_source[(seq_lines - 1) / panel_sh];
+        stall_line = (seq_lines - 2) % panel_sh;
+        stall_at_wrap = 1'b0;
+      end
       if (seq_stop) begin
         seq_on = 1'b0;
         seq_stop = 1'b0;
@@ -1065,6 +1116,8 @@ module tiree_frc_tb;
     pix_word_t expected;
     int rel;
     int row;
+    int kind;
+    int source;
     qtr_count++;
     i = int'((qtr_count - 3) & 7);
     if (qtr_count > 3 && pix_expect_ok[i])
@@ -1084,6 +1137,7 @@ module tiree_frc_tb;
     if (marker) begin
       pix_slot = 0;
       pix_line = marker_line;
+      pix_tail = seq_marker_tail;
     end else if (pix_slot >= 0) begin
       pix_slot++;
       if (pix_slot >= 4096)
@@ -1098,10 +1152,16 @@ module tiree_frc_tb;
     if (pix_own[i]) begin
       row = pix_line / panel_sh;
       expected.valid = 1'b1;
-      pix_kind_of[i] = panel_kind[row];
-      pix_source_of[i] = panel_source[row];
-      if (panel_kind[row] == KIND_EXACT)
-        expected.data = source_pixels(panel_source[row], pix_line % panel_sh, rel);
+      kind = pix_tail ? last_kind[row] : panel_kind[row];
+      source = pix_tail ? last_source[row] : panel_source[row];
+      if (decoder_stalled) begin
+        kind = (pix_line % 2 == 0) ? KIND_EXACT : KIND_BLACK;
+        source = stall_source;
+      end
+      pix_kind_of[i] = kind;
+      pix_source_of[i] = source;
+      if (kind == KIND_EXACT)
+        expected.data = source_pixels(source, decoder_stalled ? stall_line : pix_line % panel_sh, rel);
       else
         expected.data = 48'h0;
     end
@@ -1440,6 +1500,9 @@ module tiree_frc_tb;
       seq_frame_len = seq_lines * period + marker + TILE_SLOTS * (int'(tile_column) + 1) + 8;
       panel_sh = seq_sh;
       seq_t = 0;
+      tail_line_at = -1;
+      tail_marker_at.delete();
+      tail_marker_line.delete();
       seq_stop = 1'b0;
       seq_on = 1'b1;
       while (seq_t == 0)
@@ -3100,6 +3163,75 @@ module tiree_frc_tb;
       finish_run();
     endtask
 
+    // FRAME SYNC AFTER THE LAST LINE
+    // Shortens the panel frame that starts next, so that the following
+    // fsync_frame comes `gap` clk_qtr cycles after its last fsync_line, and
+    // returns once that frame has ended.
+    static task automatic short_frame(input int gap, input bit stall);
+      int length;
+      int done;
+      done = frames_done;
+      while (frames_done == done)
+        nap();
+      length = seq_frame_len;
+      seq_frame_len = seq_lines * seq_period + gap;
+      stall_at_wrap = stall;
+      finish_frame(seq_frame_at);
+      seq_frame_len = length;
+    endtask
+
+    // The minimum follows from the decoder's speed in CAPABILITY. At it, and
+    // one cycle below it (the margin kept for buffer control's longest wait
+    // for a frame completion), the last line and the next panel frame are
+    // shown as usual. With fsync_frame 54 cycles before the last fsync_line the restart
+    // reaches the decoder a few groups into that line at every speed, and the
+    // column stalls until rst_n. Lines of 200 cycles keep the trailing ring
+    // markers clear of the next frame's first marker.
+    static task automatic run_frame_gap();
+      logic [31:0] capability;
+      int minimum;
+      start_run("frame_gap", 800.0);
+      power_up(1);
+      program_set(SHORT_A, -1, -1);
+      commit(1'b1);
+      reg_read(R_CAPABILITY, capability);
+      minimum = (capability[1:0] == 2'd1) ? 51 : (capability[1:0] == 2'd2) ? 25 : 0;
+      panel_start(200, 128);
+      write_frame(SHORT_A, 0);
+      finish_frame(frame_at(1));
+      expect_rows("before the short gap", 0, 2, SHORT_A, 0);
+
+      // at the minimum and one cycle below
+      write_frame(SHORT_B, 0);
+      short_frame(minimum, 1'b0);
+      expect_rows("frame ending at the minimum gap", 0, 2, SHORT_B, 0);
+      finish_frame(seq_frame_at);
+      expect_rows("frame after the minimum gap", 0, 2, SHORT_B, 0);
+      write_frame(SHORT_C, 0);
+      short_frame(minimum - 1, 1'b0);
+      expect_rows("frame ending one cycle below the minimum gap", 0, 2, SHORT_C, 0);
+      finish_frame(seq_frame_at);
+      expect_rows("frame after one cycle below the minimum gap", 0, 2, SHORT_C, 0);
+      check_counters("minimum gap");
+
+      // restart in the middle of the last line, then a new frame that is not shown
+      short_frame(-54, 1'b1);
+      write_frame(SHORT_A, 0);
+      finish_frame(frame_at(1));
+      finish_frame(frame_at(1));
+      check_counters("decoder stalled");
+
+      functional_reset(8, cycle + 200);
+      wait_locked();
+      commit(1'b1);
+      panel_start(200, 128);
+      write_frame(SHORT_B, 0);
+      finish_frame(frame_at(1));
+      expect_rows("after rst_n", 0, 2, SHORT_B, 0);
+      check_counters("after rst_n");
+      finish_run();
+    endtask
+
     static task automatic run_test(input string test);
       case (test)
         "workload": run_workload();
@@ -3111,6 +3243,7 @@ module tiree_frc_tb;
         "registers": run_registers();
         "reset_traffic": run_reset_traffic();
         "reset_min": run_reset_min();
+        "frame_gap": run_frame_gap();
         default: begin
           $display("BENCH FAIL unknown test %s", test);
           $finish;
