@@ -111,3 +111,11 @@ reason = "register ring reset, synchronized on both edges (specification, Resets
 scheme = "static"
 from = ["tile_column"]
 reason = "tile strap, static after power-up (specification, Ports)"
+
+# DECODER WAITS
+# heavy waits inside a line from a legal stream, late holds this column's chunks back past
+# LAST_COLUMN's, which the interface forbids, to reach the waits that no legal sequence does.
+[[extra_bench]]
+top = "decoder_wait_tb"
+files = ["tests/decoder/decoder_wait_tb.sv"]
+plusargs = ["+test=heavy", "+test=late"]
