@@ -21,6 +21,145 @@ foreach inst [$block getInsts] {
 }
 set repaired 0
 
+# CLOCK TRIM
+# On the routed wires a short branch of a divided clock that the tree builder padded with a chain
+# of single buffers, and a macro clock buffer on it, come in 10 to 20 ps behind the domain's mean,
+# and they alone set the insertion maximum. For a late register, the padding buffer nearest above
+# its leaf is taken out of the chain, where the whole branch below it then still arrives within
+# the trim limit and no more than the set lead ahead of the domain's earliest register. A macro
+# clock pin still late after that has its buffer fed one tree level higher.
+proc tree_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc input_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc branch_sinks {net} {
+  set pins {}
+  foreach iterm [input_loads $net] {
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lappend pins {*}[branch_sinks [[$inst findITerm Y] getNet]]
+    } else {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+set late_pins {}
+set earliest [dict create]
+dict for {clock limit} $clock_trim_to {
+  foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_register_clock==1"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || [regexp $divider_flops [get_full_name $pin]]} {
+      continue
+    }
+    if {![dict exists $earliest $clock] || $arrival < [dict get $earliest $clock]} {
+      dict set earliest $clock $arrival
+    }
+    if {$arrival > $limit} {
+      lappend late_pins [list $pin $arrival $clock]
+    }
+  }
+}
+if {[llength $late_pins] > 0} {
+  global_route -start_incremental
+  incr repaired
+}
+
+set trimmed_cells {}
+set trimmed_nets {}
+set bypassed {}
+set late_macros {}
+foreach entry [lsort -real -decreasing -index 1 $late_pins] {
+  lassign $entry pin arrival clock
+  set driver [tree_driver [[sta::sta_to_db_pin $pin] getNet]]
+  if {$driver eq "" || $driver in $trimmed_cells} {
+    continue
+  }
+
+  if {[string match clkbuf_macro_* [$driver getName]]} {
+    lappend late_macros $pin
+    continue
+  }
+
+  # Up from the leaf to the first buffer whose only load is another tree buffer.
+  set stage $driver
+  set padding ""
+  while {1} {
+    set stage [tree_driver [[$stage findITerm A] getNet]]
+    if {$stage eq "" || $stage in $bypassed} {
+      break
+    }
+    set loads [input_loads [[$stage findITerm Y] getNet]]
+    if {[llength $loads] == 1 && [regexp {^(BUF|INV)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      set padding $stage
+      break
+    }
+  }
+  if {$padding eq ""} {
+    continue
+  }
+  set delay [expr {[get_property [get_pins [$padding getName]/Y] arrival_max_rise] - \
+    [get_property [get_pins [$padding getName]/A] arrival_max_rise]}]
+  set times {}
+  foreach iterm [branch_sinks [[$padding findITerm Y] getNet]] {
+    set value [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+    if {$value ne ""} {
+      lappend times $value
+    }
+  }
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  if {$high - $delay > [dict get $clock_trim_to $clock] ||
+      $low - $delay < [dict get $earliest $clock] - $clock_trim_lead} {
+    puts [format "eco: %s at %.1f ps, padding %s kept (branch %.1f to %.1f ps, %.1f ps)" [get_full_name $pin] \
+      $arrival [$padding getName] $low $high $delay]
+    continue
+  }
+  set input [[$padding findITerm A] getNet]
+  set output [[$padding findITerm Y] getNet]
+  lappend trimmed_nets $input
+  foreach iterm [input_loads $output] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  puts [format "eco: %s at %.1f ps, padding %s taken out (branch %.1f to %.1f ps, %.1f ps earlier)" \
+    [get_full_name $pin] $arrival [$padding getName] $low $high $delay]
+  lappend bypassed $padding
+  odb::dbInst_destroy $padding
+  odb::dbNet_destroy $output
+}
+# A macro clock pin is judged again once the branches have moved, since most of them sit on one.
+foreach pin $late_macros {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival <= $clock_macro_limit} {
+    continue
+  }
+  set driver [tree_driver [[sta::sta_to_db_pin $pin] getNet]]
+  set input [$driver findITerm A]
+  set parent [tree_driver [$input getNet]]
+  if {$parent eq ""} {
+    continue
+  }
+  set higher [[$parent findITerm A] getNet]
+  lappend trimmed_nets [$input getNet] $higher
+  $input disconnect
+  $input connect $higher
+  lappend trimmed_cells $driver
+  puts [format "eco: %s at %.1f ps, its buffer now fed ahead of %s" [get_full_name $pin] $arrival [$parent getName]]
+}
+puts "eco: [llength $late_pins] clock pins over the trim limit, [llength $trimmed_cells] macro buffers fed higher,\
+  [llength $bypassed] padding buffers taken out"
+
 # FUNCTIONAL MODE
 report_corner_slacks "routed"
 set setup_worst [worst_slack -max]
@@ -29,8 +168,10 @@ set limits      [limit_violations]
 puts [format "eco: functional setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, %d limit violations" \
   $setup_worst $hold_worst $limits]
 if {$setup_worst < $eco_setup_target || $hold_worst < $eco_hold_target || $limits > 0} {
-  global_route -start_incremental
-  incr repaired
+  if {!$repaired} {
+    global_route -start_incremental
+    incr repaired
+  }
   if {$limits > 0} {
     repair_design
   }
@@ -38,7 +179,7 @@ if {$setup_worst < $eco_setup_target || $hold_worst < $eco_hold_target || $limit
     repair_timing -setup -setup_margin $eco_setup_target
   }
   if {$hold_worst < $eco_hold_target} {
-    repair_timing -hold -hold_margin $eco_hold_target -setup_margin $eco_setup_target {*}$::env(ECO_HOLD_ARGS)
+    repair_timing -hold -hold_margin $eco_hold_target -setup_margin $eco_hold_setup_margin {*}$::env(ECO_HOLD_ARGS)
   }
 }
 
@@ -84,9 +225,12 @@ foreach inst $locked {
 check_placement
 
 # ROUTING
-# The wires of every net on a new or resized cell are taken down, so the router rebuilds them to
-# the cells' new pins.
+# The wires of every net on a new or resized cell, and of the nets that a macro clock buffer left
+# or joined, are taken down, so the router rebuilds them to the cells' new pins.
 set touched [dict create]
+foreach net $trimmed_nets {
+  dict set touched [$net getName] $net
+}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

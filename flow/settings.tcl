@@ -420,6 +420,19 @@ proc report_routed_length {title} {
 # design.
 set eco_setup_target 15
 set eco_hold_target  8
+# Functional hold repair keeps this much setup in hand, since the routed wires of its buffers on
+# the ingress inputs cost some 10 ps more than their estimate.
+set eco_hold_setup_margin 25
+
+# The latest clock pin arrival, in ps at SS, that the ECO leaves in a register branch of each
+# divided clock: 14 ps under the insertion target, 10 of them kept as margin and the rest for what
+# the new wires add. A lower limit moves branches that are not late, and their new hold buffers
+# take setup from the ingress inputs (run 14). A branch moved earlier may end up to the lead ahead of the domain's earliest
+# register. A macro clock buffer is moved only past the margin itself, since it then loads the net
+# of a whole branch above it.
+set clock_trim_to     {clk_half 436 clk_qtr 436}
+set clock_trim_lead   20
+set clock_macro_limit 440
 
 # FINISH
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
