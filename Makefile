@@ -52,12 +52,13 @@ FLOW_DIR  := $(BUILD)/flow
 STAMPS    := $(BUILD)/stamps
 NETLIST   := $(SYNTH_DIR)/$(TOP).v
 PICTURE   := doc/images/placement.png
+ROUTED_PICTURE := doc/images/layout.png
 
 export TOP PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_LIBS LEF_FILES DONT_USE RTL_FILES RTL_INCLUDE
 export SYNTH_DIR SYNTH_THREADS FLOW_DIR NETLIST SDC_FUNC SDC_SHIFT SIGNOFF_DIR CTS_TOOL_ARGS ECO_HOLD_ARGS
 
 .PHONY: all synth floorplan pdn scan-swap place cts-trial cts route eco final gds power-sources picture \
-  check-floorplan early equivalence signoff model versions clean FORCE
+  picture-routed check-floorplan early equivalence signoff model versions clean FORCE
 
 all: place cts-trial picture check-floorplan
 
@@ -93,6 +94,7 @@ $(eval $(call stamp,eco,$(FLOW_DIR)/7_drt.odb $(FLOW_DIR)/7_drt.spef $(SDC_FUNC)
 $(eval $(call stamp,final,$(FLOW_DIR)/8_eco.odb $(SDC_FUNC) $(SDC_SHIFT) flow/finish.tcl,$(PNR_CMD) $(FAST_LIBS),$(FLOW_DIR)/8_eco.odb,ROUTING|POWER|CLOCK TREE TRIAL|CORNERS|DETAILED ROUTE|FINISH))
 $(eval $(call stamp,gds,$(FLOW_DIR)/9_final.def flow/gds.py $(CELL_GDS) $(KLAYOUT_TECH),$(KLAYOUT_CMD) $(LEF_FILES) $(GDS_ALLOW_EMPTY),$(FLOW_DIR)/9_final.odb))
 $(eval $(call stamp,picture,$(FLOW_DIR)/4_place.def flow/picture.tcl,$(VIEWER_CMD) $(LEF_FILES) resize 50% colors 32,$(FLOW_DIR)/4_place.odb))
+$(eval $(call stamp,picture_routed,$(FLOW_DIR)/9_final.def flow/picture.tcl,$(VIEWER_CMD) $(LEF_FILES) resize 50% colors 32,$(FLOW_DIR)/9_final.odb))
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -153,11 +155,20 @@ VIEWER     ?= openroad
 VIEWER_CMD  = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit -threads 1
 
 picture: $(PICTURE)
+picture-routed: $(ROUTED_PICTURE)
 
 $(PICTURE): $(STAMPS)/picture
 	@mkdir -p $(dir $@)
-	PICTURE=$(FLOW_DIR)/placement_full.png $(VIEWER_CMD) -log $(FLOW_DIR)/picture.log flow/picture.tcl
+	PICTURE=$(FLOW_DIR)/placement_full.png PICTURE_DEF=$(FLOW_DIR)/4_place.def PICTURE_NETS=all \
+	  $(VIEWER_CMD) -log $(FLOW_DIR)/picture.log flow/picture.tcl
 	convert $(FLOW_DIR)/placement_full.png -resize 50% -colors 32 $@
+
+# The routed layout with its clock nets, the README's picture
+$(ROUTED_PICTURE): $(STAMPS)/picture_routed
+	@mkdir -p $(dir $@)
+	PICTURE=$(FLOW_DIR)/routed_full.png PICTURE_DEF=$(FLOW_DIR)/9_final.def PICTURE_NETS=clock \
+	  $(VIEWER_CMD) -log $(FLOW_DIR)/picture_routed.log flow/picture.tcl
+	convert $(FLOW_DIR)/routed_full.png -resize 50% -colors 32 $@
 
 # CHECKS
 # The floorplan check runs on every call, since it judges the database as it stands.
