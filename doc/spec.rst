@@ -444,7 +444,7 @@ Total, against 450                               445
 
 clk_fast has 60 + 45 + 270 = 375 ps against 380. A clock tree trial on the first placed netlist checks the allocation. If it misses, the fallback is to derive the divided clocks with clock gates at the clk_fast root, enabled from the counter, which saves about 60 ps. That change is an architecture change and is reviewed before it is made.
 
-The routed layout meets the allocation without the fallback (run 11). The root and divided scan muxes, the divider flops and the decoder's clock gates are SLVT, and pad buffers ahead of the clk_half tree keep its mean arrival within 40 ps of clk_qtr's, so that the skew between the two on shared paths stays inside 60 ps. Insertion is 345 to 353 ps on clk_fast, 399 to 428 ps on clk_half and 422 to 450 ps on clk_qtr, macros included.
+The routed layout meets the allocation without the fallback (run 11). The root and divided scan muxes, the divider flops and the decoder's clock gates are SLVT, and pad buffers ahead of the clk_half tree keep its mean arrival within 40 ps of clk_qtr's, so that the skew between the two on shared paths stays inside 60 ps. On the routed wires the short branch that the tree builder pads for the decoder's rate buffer control and the rate buffer macro ends 12 to 20 ps after the clk_qtr mean, so the ECO takes one padding buffer out of it (run 14). Insertion is 345 to 353 ps on clk_fast, 399 to 428 ps on clk_half and 422 to 438 ps on clk_qtr, macros included, which leaves at least 12 ps on every limit.
 
 Throughput
 ~~~~~~~~~~
@@ -564,10 +564,9 @@ What is not verified
 * No VESA conformance streams are available. The decoder is checked only against our model and its encoder, and compliance with the VESA bit stream is not claimed.
 * The SRAM models are typical-only, so the read path timing, the macro hold margins and the IR figures that rest on them are estimates.
 * The Murphi models run at their smallest size, and larger configurations are covered only by the testbench.
-* Two mutants of the general draw survive: bit 7 of the decoder's cycle count held at 0, and a history push on every decoder clock. Both show only if the decoder waits in the middle of a line, which no stimulus within this specification causes, since the rate buffer is fed two entries a clk_qtr cycle and a group takes at most three mux words.
+* Mutants 13 (bit 7 of the decoder's cycle count held at 0) and 15 (history entry 20 written on every decoder clock) are caught only by the late run of the decoder wait bench, whose stimulus is outside the interface: this column's chunks for lines 2 to 7 arrive after those of LAST_COLUMN. No legal sequence reaches them. The frame store writes two rate buffer entries a cycle while the decoder reads one, so a line waits only on its own reads, for well under the 128 cycles that bit 7 needs, and a group coded from the history needs at most one word, so it never waits. The bench's heavy run shows such legal waits, with groups of up to 101 bits at qp 0, and checks the decoded pixels against the model. An extra bench does not count at a release, where the design's own bench scores 28 of 30.
 * The sign-off DRC judges a sample of a fifth of the die's 10 um windows, and the rest of the GDS has not been run through the deck.
-* clk_qtr meets its 450 ps insertion limit with no margin (449.5 ps at the line buffer's clock pin, run 13).
-* The interface sets no minimum time from the last fsync_line of a frame to the next fsync_frame. A decision taken while the last line still decodes would restart the rate buffer under the decoder. This case is not simulated.
+* The minimum from the last fsync_line to fsync_frame (*Interface of tiree_frc*, Frame sync) is derived from the RTL. The bench runs the built decoder at three pixels per cycle, where the minimum is 0, so the case one cycle under it cannot be placed, and the violation is shown with fsync_frame 54 cycles ahead of the last fsync_line. The minimums at one and two pixels per cycle were simulated only outside the bench, and no run delays the last line's command by buffer control's 63-cycle wait for a frame completion, which the minimum allows for.
 
 Decoding process
 ----------------
