@@ -218,3 +218,4 @@ include tools/checks.mk
 include tools/scan.mk
 include mk/checks_signoff.mk
 include mk/divided_clocks.mk
+include mk/handoff.mk
