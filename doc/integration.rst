@@ -3,6 +3,24 @@ Integration notes for tiree_frc
 
 The chip places tiree_frc 24 times in a row, abutted west to east, one tile per slice column. The ingress ring and the pixel ring enter each tile on its west edge and leave on its east edge straight into the next tile. The frame sync from the central sequencer, the register ring, the clocks, the resets, the column strap and scan enter on the south edge. The outline, sizes and budgets are derived in the specification, and every port and register is specified in *Interface of tiree_frc*. These notes list what the chip must provide.
 
+Tile
+----
+
+The die is 337.932 x 449.280 um (core 333.612 x 444.960 um, 2.16 um all round), so 24 tiles abutted west to east take 8,110 um. Pins are on M4 on the west and east edges and on M5 on the south edge. The north edge has none.
+
+============ ======================================= =====================================================
+Edge         Ports                                   Placement
+============ ======================================= =====================================================
+West         ing_in_*, pix_in_*                      within the logic band, between the two macro tiers
+East         ing_out_*, pix_out_*                    each at the height of its west partner, so abutting
+                                                     tiles join straight across
+South        clk_fast, ring_clk, scan_clk, rst_n,    at the feet of the south channels, clk_fast at the
+             ring_rst_n, fsync_*, reg_in_*,          channel nearest the centre
+             reg_out_*, tile_column, scan_*
+============ ======================================= =====================================================
+
+The LEF of the hand-off gives every pin's layer and box. The order along an edge is the router's, so a chip-level route must take it from the LEF rather than from the port list.
+
 Clocks and rst_n
 ----------------
 
@@ -68,6 +86,19 @@ Scan
 
 Each tile has 16 chains on scan_in[15:0] and scan_out[15:0], shifted by scan_clk at 100 MHz with scan_mode and scan_en high. scan_mode also holds the divider. The functional state is undefined after shift until both resets have been applied in the order given above.
 
+Each chain holds the flops of one clock domain, so no chain needs a lockup latch:
+
+========= ======= ============= ============
+Domain    Chains  Flops         Chain length
+========= ======= ============= ============
+clk_fast  2       1,037         518, 519
+clk_half  5       4,899         979 to 980
+clk_qtr   7       5,912         844 to 845
+ring_clk  2       1,037         518, 519
+========= ======= ============= ============
+
+A full load takes 980 scan_clk cycles. The chains invert (the scan flop has only an inverted output), and the final netlist's chain order is in ``build/flow/scan_chains.txt``. scan_in and scan_out are timed against scan_clk with half of the 10 ns period left to the chip and the tester on each side. scan_mode and scan_en are held constant in each timing mode and are not timed as signals, so the tester must change them only while scan_clk is stopped, at least one scan_clk period from its edges.
+
 Power feed
 ----------
 
@@ -78,17 +109,43 @@ The keep-out at about (111, 297) um inside the tile is reserved for the thermal 
 Hand-off views
 --------------
 
-The build is planned to produce these views from the signed-off layout:
+``make handoff`` writes the views into ``build/handoff/`` from the final layout as it stands in ``build/flow/`` (``make final gds`` builds that first), and checks each of them. None is committed.
 
-============ =================================================================
-View         Contents
-============ =================================================================
-GDS          merged layout of the tile
-Netlist      routed Verilog netlist with the scan chains stitched
-LEF          abstract with pins, blockages and the keep-out
-Liberty      timing model at the slow and fast corners
-SDC          constraints for the func and shift modes
-SPEF         extracted parasitics
-============ =================================================================
+.. list-table::
+   :header-rows: 1
 
-None of them has been built yet. Figures that rest on the typical-only SRAM models are estimates.
+   * - View
+     - Contents
+     - Check
+   * - ``gds/tiree_frc.gds``
+     - the merged, filled stream that sign-off judges
+     - same bytes as the flow's stream, and its top cell, outline and instances per master equal the final DEF
+   * - ``netlist/tiree_frc.v``
+     - final Verilog without physical-only cells
+     - proved equal to the RTL by the equivalence check
+   * - ``netlist/tiree_frc_physical.v``
+     - the same with taps, fill and supply connections
+     - same cells and signal connections as the netlist above
+   * - ``lef/tiree_frc.lef``
+     - abstract: size, pins with layers and boxes, obstructions on every occupied layer, the keep-out open on M1 to M4
+     - every pin's layer and box compared with the final DEF, and the keep-out open on M1 to M4
+   * - ``liberty/tiree_frc_{ss,tt,ff}.lib``
+     - timing model of the routed block per corner
+     - a wrapper of the model timed against the flat routed timing of the same ports
+   * - ``spef/tiree_frc_{ss,tt,ff}.spef``
+     - extracted parasitics of the final layout
+     - every net with two or more pins annotated
+   * - ``sdc/tiree_frc_{func,shift}.sdc``
+     - constraints per mode, every delay written as a value
+     - read alone with no unmatched object, and the same worst slack per clock and corner as ``constraints/``
+
+Notes on the views:
+
+* The kit has one extraction rule set, so one extraction serves all three corners, and the corners differ only by their Liberty files.
+* The Liberty model is written for the functional mode only, one corner to a session, from the constraints without their driving cells. Its arcs for clk_half and clk_qtr start at the clk_fast pin and include the divider. Inside the row, each tile's own divider cancels its neighbour's, so a chip-level check of the ring ports with the model must count the divided clocks' budgets from the clk_fast pin. The clock-to-output arcs carry no derate, while the setup and hold arcs include the 5% of the constraints, so the chip's own derates apply to the model.
+* ring_rst_n appears as a setup arc to ring_clk, since it feeds a synchronizer. The model has no recovery or removal arc, and it leaves out the exceptions that end at a pin, such as the synchronizer bounds.
+* The model check allows 0.5% of the port's clock period, at least 2 ps, between the wrapper and the flat timing.
+* The place-and-route tool's extraction gives about 8% more total capacitance than the sign-off command's own.
+* In the LEF the obstructions on M8 and M9 cover the whole die, over the supply pins on M9, so the chip connects to the tile's grid from above.
+
+Figures that rest on the typical-only SRAM models are estimates: the slack of paths through the macros, their hold margins, the power and the IR drop.
