@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Lists the worst setup paths at SS and hold paths at FF from the sign-off timing reports."""
-
 import argparse
 import re
 import sys
