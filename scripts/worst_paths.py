@@ -112,14 +112,14 @@ def main():
                 for path in sorted(groups[group], key=lambda p: p["slack"])[:args.count]:
                     rows.append((group, path["start"], path["end"], f"{path['slack'] * 1e3:+.1f}",
                                  limiting_stage(path, check)))
-            widths = [max(len(str(r[i])) for r in rows + [("group", "start", "end", "slack", "stage")])
-                      for i in range(5)]
+            header = ("group", "start", "end", "slack ps", "limiting stage")
+            widths = [max(len(str(r[i])) for r in rows + [header]) for i in range(5)]
             rule = "  ".join("=" * w for w in widths)
             print(rule)
-            print("  ".join(h.ljust(w) for h, w in zip(("group", "start", "end", "slack ps", "limiting stage"), widths)))
+            print("  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip())
             print(rule)
             for row in rows:
-                print("  ".join(str(c).ljust(w) for c, w in zip(row, widths)))
+                print("  ".join(str(c).ljust(w) for c, w in zip(row, widths)).rstrip())
             print(rule)
             print()
     return status
