@@ -182,4 +182,4 @@ What this run did not cover
 
 * The SRAM macros have typical views only, so the slack of paths through them and the IR figures are estimates.
 * Windows of the die outside the three draws were not run through the DRC deck.
-* The release bars are in run 16.
+* The release bars are in run 16, which passed on the same layout.
