@@ -104,8 +104,8 @@ Registers are 32 bits wide and live in the ring_clk domain. Values that the func
 ======= ================= ====== =========== ===========================================================
 Address Name              Access Reset       Fields
 ======= ================= ====== =========== ===========================================================
-0x00    CAPABILITY        RO     see fields  [1:0] pixels per cycle of the decoder, [15:8] version (1)
-0x01    STATUS            RO/W1C 0           [0] geometry_error, [1] commit_rejected, [2] commit_busy (RO), [3] inject_busy (RO)
+0x00    CAPABILITY        RO     see fields  [1:0] pixels per cycle of the decoder, [15:8] version (2; 1 in release 1.0)
+0x01    STATUS            RO/W1C 0           [0] geometry_error, [1] commit_rejected, [2] commit_busy (RO), [3] inject_busy (RO), [4] underrun_seen, [5] uncorrectable_seen
 0x02    COMMIT            WO     \-          write with bit 0 set: take the staged parameter set
 0x03    ECC_INJECT        RW     0           [8:0] first bit, [24:16] second bit, [30] double, [31] arm
 0x05    ECC_COUNTS        RO     0           [15:0] corrected code words, [31:16] uncorrectable ones
@@ -122,6 +122,8 @@ Address Name              Access Reset       Fields
 ======= ================= ====== =========== ===========================================================
 
 Counters saturate at their all-ones value and are cleared by rst_n only. Sequence numbers count completed frames from 1 after rst_n and wrap from 255 to 1, so that 0 always means no frame (black).
+
+STATUS bits 4 and 5 are new in release 1.1; release 1.0 reads them as 0 and reports version 1.
 
 The reset values of the rate control tables are:
 
@@ -142,6 +144,13 @@ A write to COMMIT while commit_busy is set is ignored. Otherwise the staged para
 
 A write to ECC_INJECT with arm set arms the injector, and inject_busy is high until the next code word written to the frame store has had the first bit, and with double also the second bit, inverted. Bit n of a code word is bit n mod 39 of macro n / 39. Arm reads back as 1 until the injection is done.
 
+Status flags
+~~~~~~~~~~~~
+
+underrun_seen and uncorrectable_seen (release 1.1) tell software that an event happened since it last cleared them, without keeping the counts. Each status copy that the ring side takes from the functional side is compared with the copy before it. underrun_seen is set when the copy's underrun count (FRAME_COUNTS[31:16]) is higher than the previous copy's, and uncorrectable_seen when its uncorrectable count (ECC_COUNTS[31:16]) is. The flag is set on the ring_clk edge that takes the copy, so a read of STATUS and a read of the count that follow it agree. A count that is equal or lower sets nothing, so the drop to 0 at rst_n sets no flag. Because the copy before a reset is the reference, events between rst_n and the first copy after it set a flag only if the count passes that older copy. A count that has saturated sets nothing more.
+
+Writing 1 to bit 4 or bit 5 of STATUS clears that flag, and writing 0 leaves it. ring_rst_n clears both flags, and the first copy after ring_rst_n only loads the reference and sets nothing. A flag that is cleared is set again only by a later copy with a higher count.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
@@ -157,6 +166,9 @@ rst_n during a chunk                             The chunk is dropped. Copying r
 ring_rst_n during a commit                        The commit is either taken whole or not at all. The functional side keeps its active set.
 rst_n during a commit                             The request stays pending and is taken after the reset sequence.
 Register read of a status register in flight      Returns the last copy taken, which is at most 2 us old.
+Flag set and write-1-to-clear in one cycle        The set wins, and the flag reads 1 afterwards (release 1.1).
+ring_rst_n while a status flag is set             The flag is cleared. The next copy only loads the reference (release 1.1).
+rst_n while a status flag is set                  The flag keeps its value. The counts drop to 0 and their next copy sets nothing (release 1.1).
 ================================================ =================================================================
 
 Resets
