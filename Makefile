@@ -219,3 +219,4 @@ include tools/scan.mk
 include mk/checks_signoff.mk
 include mk/divided_clocks.mk
 include mk/handoff.mk
+include mk/eco1.mk
