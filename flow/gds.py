@@ -58,7 +58,11 @@ def main():
     if missing:
         sys.exit(f"gds: no layout for {len(missing)} cells, such as {', '.join(missing[:5])}")
 
-    layout.write(gds_file)
+    # The stream's library and cell records carry a modification and access time. They are
+    # written as zero, so that a rebuild from the same DEF gives the same bytes.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(gds_file, save_options)
     print(f"gds: {len(placed & macros)} cell types, {len(empty)} left empty ({', '.join(empty)}), "
           f"{sum(1 for _ in top_cell.each_inst())} instances, written to {gds_file}")
 
