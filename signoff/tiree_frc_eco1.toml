@@ -1,4 +1,4 @@
-include = ["signoff/tiree_frc.limits.toml", "signoff/tiree_frc.power.toml"]
+include = ["signoff/tiree_frc.limits.toml", "signoff/tiree_frc.power.toml", "signoff/tiree_frc_eco1.frozen.toml"]
 name = "tiree_frc_eco1"
 design = "build/eco1/design.json"
 patience = 3

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the sign-off design file of ECO 1 from the released one: the patched copies of the RTL and bench, and the bench's new run."""
+"""Writes the sign-off design file of ECO 1 from the released one, naming the patched copies of the RTL and bench."""
 import json
 import sys
 
@@ -8,7 +8,6 @@ design = json.load(open(released))
 design["files"] = [f"{copy_root}/{name}" for name in design["files"]]
 design["inc"] = [f"{copy_root}/{name}" for name in design["inc"]]
 design["bench"]["files"] = [f"{copy_root}/{name}" for name in design["bench"]["files"]]
-design["bench"]["plusargs"].append("+test=status_flags")
 with open(output, "w") as handle:
     json.dump(design, handle, indent=2)
     handle.write("\n")
