@@ -67,9 +67,20 @@ proc reference_net {reference} {
       set net [$bterm getNet]
       set loads [$net getITerms]
       if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-        set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+        return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
       }
-      return $net
+      # Every input port meets a buffer first. Where the released port buffer is an inverter, the
+      # new loads get a buffer of their own at the port.
+      set name "${::eco_prefix}port_[regsub -all {[^A-Za-z0-9]+} [lindex $fields 1] _]"
+      set buffer [$::block findInst $name]
+      if {$buffer eq "NULL"} {
+        set buffer [odb::dbInst_create $::block [$::db findMaster $::eco_port_buffer] $name]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect [odb::dbNet_create $::block "${name}_net"]
+        lappend ::added $buffer
+        touch $net
+      }
+      return [[$buffer findITerm Y] getNet]
     }
     pin {
       set iterm [find_iterm [find_inst [lindex $fields 1]] [lindex $fields 2]]

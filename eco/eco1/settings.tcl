@@ -10,3 +10,5 @@ set eco_fill_window 12
 set eco_hold_buffer BUFx2_ASAP7_75t_R
 set eco_hold_step   8
 set eco_hold_rounds 3
+# Buffer between an input port and new loads, where the released port buffer is an inverter
+set eco_port_buffer BUFx2_ASAP7_75t_R
