@@ -54,6 +54,7 @@ SCAN_EXIT_DIR     ?= $(or $(BUILD),build)/scan-exit
 SCAN_EXIT_SEEDS   ?= 1 2 3 4 5
 SCAN_EXIT_TIMEOUT ?= 600
 SCAN_EXIT_ARGS    ?=
+SCAN_EXIT_BENCH   ?= tests/scan/scan_exit_tb.sv
 SCAN_EXIT_CELLS    = $(SCAN_EXIT_DIR)/cells/asap7_L.v $(SCAN_EXIT_DIR)/cells/asap7_SL.v
 
 $(SCAN_EXIT_DIR)/cells/asap7_%.v: $(SCAN_RVT_CELLS)
@@ -82,7 +83,7 @@ sim-scan-exit: $(SCAN_EXIT_CELLS)
 	           printf "task automatic fill_memories();\n%sendtask\n", fill }' \
 	  $(SCAN_NETLIST) > $(SCAN_EXIT_DIR)/netlist_probes.svh
 	@printf '%s\n' $(SCAN_NETLIST) $(SCAN_MODELS) $(SCAN_RVT_CELLS) $(SCAN_EXIT_CELLS) \
-	  tests/scan/scan_exit_tb.sv > $(SCAN_EXIT_DIR)/files.f
+	  $(SCAN_EXIT_BENCH) > $(SCAN_EXIT_DIR)/files.f
 	@echo "netlist $(SCAN_NETLIST), chains $(SCAN_CHAINS)"; \
 	failed=0; pending=0; \
 	printf '%-5s %-14s %-8s %-7s %-9s %-8s %-8s %s\n' seed order "ring ns" "rst cyc" "left r/b" acks commits result; \
