@@ -4,9 +4,10 @@
 # database into $(ECO1_DIR)/flow, whose files carry the released stage names.
 ECO1_DIR    := $(BUILD)/eco1
 ECO1_SRC    := $(ECO1_DIR)/src
-ECO1_PATCHES := eco/eco1/rtl.patch $(wildcard eco/eco1/bench.patch)
+ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/bench.patch eco/eco1/scan_exit.patch
 ECO1_RTL    := $(RTL_FILES:%=$(ECO1_SRC)/%)
 ECO1_BENCH  := $(ECO1_SRC)/tb/tiree_frc_tb.sv
+ECO1_SCAN_EXIT := $(ECO1_SRC)/tests/scan/scan_exit_tb.sv
 ECO1_DESIGN := $(ECO1_DIR)/design.json
 
 .PHONY: eco1-sources
@@ -14,15 +15,17 @@ ECO1_DESIGN := $(ECO1_DIR)/design.json
 eco1-sources: $(ECO1_DESIGN)
 
 # The copy is made afresh whenever the released sources or the patches change.
-$(ECO1_DIR)/src.stamp: $(RTL_FILES) $(RTL_HEADERS) $(wildcard rtl/models/*.v) tb/tiree_frc_tb.sv $(ECO1_PATCHES)
+$(ECO1_DIR)/src.stamp: $(RTL_FILES) $(RTL_HEADERS) $(wildcard rtl/models/*.v) tb/tiree_frc_tb.sv \
+  tests/scan/scan_exit_tb.sv $(ECO1_PATCHES)
 	@rm -rf $(ECO1_SRC)
-	@mkdir -p $(ECO1_SRC)/rtl $(ECO1_SRC)/tb
+	@mkdir -p $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(ECO1_SRC)/tests/scan
 	cp -r rtl/. $(ECO1_SRC)/rtl/
 	cp tb/tiree_frc_tb.sv $(ECO1_SRC)/tb/
+	cp tests/scan/scan_exit_tb.sv $(ECO1_SRC)/tests/scan/
 	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_SRC) --no-backup-if-mismatch < $$patch; done
 	@touch $@
 
-$(ECO1_RTL) $(ECO1_BENCH): $(ECO1_DIR)/src.stamp
+$(ECO1_RTL) $(ECO1_BENCH) $(ECO1_SCAN_EXIT): $(ECO1_DIR)/src.stamp
 
 $(ECO1_DESIGN): design.json eco/eco1/design.py $(ECO1_DIR)/src.stamp
 	python3 eco/eco1/design.py design.json $(ECO1_SRC) $@
@@ -111,14 +114,15 @@ eco1-signoff-scripts: $(ECO1_FLOW)/9_final.odb
 	$(MAKE) --no-print-directory signoff-scripts FINAL_DB=$(ECO1_FLOW)/9_final.odb \
 	  FINAL_SPEF=$(ECO1_FLOW)/9_final.spef REPORT_DIR=$(ECO1_DIR)/reports
 
-eco1-sims: $(ECO1_FLOW)/9_final.v $(ECO1_FLOW)/scan_chains.txt
+eco1-sims: $(ECO1_FLOW)/9_final.v $(ECO1_FLOW)/scan_chains.txt $(ECO1_SCAN_EXIT)
 	rc=0; \
 	$(MAKE) --no-print-directory sim-clocks sim-reset CHECK_NETLIST=$(ECO1_FLOW)/9_final.v \
 	  CHECK_DIR=$(ECO1_DIR)/checks || rc=1; \
 	$(MAKE) --no-print-directory sim-scan SCAN_NETLIST=$(ECO1_FLOW)/9_final.v \
 	  SCAN_CHAINS=$(ECO1_FLOW)/scan_chains.txt SCAN_DIR=$(ECO1_DIR)/scan || rc=1; \
 	$(MAKE) --no-print-directory sim-scan-exit SCAN_NETLIST=$(ECO1_FLOW)/9_final.v \
-	  SCAN_CHAINS=$(ECO1_FLOW)/scan_chains.txt SCAN_EXIT_DIR=$(ECO1_DIR)/scan-exit || rc=1; \
+	  SCAN_CHAINS=$(ECO1_FLOW)/scan_chains.txt SCAN_EXIT_DIR=$(ECO1_DIR)/scan-exit \
+	  SCAN_EXIT_BENCH=$(ECO1_SCAN_EXIT) || rc=1; \
 	exit $$rc
 
 eco1-route-check: $(ECO1_FLOW)/9_final.odb
