@@ -97,7 +97,7 @@ clk_qtr   7       5,912         844 to 845
 ring_clk  2       1,037         518, 519
 ========= ======= ============= ============
 
-A full load takes 980 scan_clk cycles. The chains invert (the scan flop has only an inverted output), and the final netlist's chain order is in ``build/flow/scan_chains.txt``. scan_in and scan_out are timed against scan_clk with half of the 10 ns period left to the chip and the tester on each side. scan_mode and scan_en are held constant in each timing mode and are not timed as signals, so the tester must change them only while scan_clk is stopped, at least one scan_clk period from its edges.
+Release 1.1 adds three ring_clk flops, stitched into chain 14 by the ECO, which then holds 522 flops (1,040 on ring_clk). A full load still takes 980 scan_clk cycles. The chains invert (the scan flop has only an inverted output), and the final netlist's chain order is in ``build/flow/scan_chains.txt``. scan_in and scan_out are timed against scan_clk with half of the 10 ns period left to the chip and the tester on each side. scan_mode and scan_en are held constant in each timing mode and are not timed as signals, so the tester must change them only while scan_clk is stopped, at least one scan_clk period from its edges.
 
 Power feed
 ----------
@@ -105,6 +105,11 @@ Power feed
 The tile's grid has straps on M5 and M6 and a mesh on M7 to M9, with signals kept to M1 to M7. The IR analysis feeds each rail from source points on M9 every 50 um, which stand for the chip's bumps, so the chip must supply the tile at least that densely. The frame store macros are taken at 1.5 mW each and the two small macros at 0.5 mW each. The 2% static limit per rail is measured from the source points, and any drop in the chip grid above them adds to it.
 
 The keep-out at about (111, 297) um inside the tile is reserved for the thermal and process monitor. It has no cells, no rails and no routing on M1 to M4. The tile's signals and power cross it on M5 and above.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with the status event flags (see the interface, Status flags) added by an ECO on the routed database. Nothing changes at the tile's boundary: the ports, pins, pin order, outline and the ring budgets are those of 1.0, and the LEF abstract carries the same pins (checked by ``make eco1-handoff``). ``make eco1 eco1-gds`` builds its layout in ``build/eco1/flow/`` from the layout of 1.0, and ``make eco1-handoff`` writes its views to ``build/eco1/handoff/`` with the checks below and the pin comparison.
 
 Hand-off views
 --------------
