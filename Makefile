@@ -64,9 +64,10 @@ all: place cts-trial picture check-floorplan
 
 # CONTENT STAMPS
 # A stamp is the hash of its inputs' contents and settings. It is rewritten only when that hash
-# changes, so a stage reruns on a changed input and never on a touched one. Each layout stage
-# hashes only the sections of flow/settings.tcl that it reads (headings in capitals), so that a
-# change of, say, the placement density restarts the flow at placement.
+# changes, so a stage reruns on a changed input and never on a touched one. The new hash goes to a
+# file named by the shell's process, since make signoff checks the stamps from two makes at once.
+# Each layout stage hashes only the sections of flow/settings.tcl that it reads (headings in
+# capitals), so that a change of, say, the placement density restarts the flow at placement.
 FLOW_SETTINGS   := flow/settings.tcl
 COMMON_SECTIONS := KIT|SESSION|REPORTS
 
@@ -77,8 +78,9 @@ settings_sections = awk -v want='$(COMMON_SECTIONS)|$(1)' \
 define stamp
 $(STAMPS)/$(1): FORCE | $(4)
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(2); echo '$(3)'; $(if $(5),$(call settings_sections,$(5));) } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
+	@new=$$@.new$$$$$$$$; \
+	{ sha256sum $(2); echo '$(3)'; $(if $(5),$(call settings_sections,$(5));) } | sha256sum > $$$$new; \
+	if cmp -s $$$$new $$@; then rm -f $$$$new; else mv $$$$new $$@; echo "inputs of $(1) changed"; fi
 endef
 
 $(eval $(call stamp,synth,$(RTL_FILES) $(RTL_HEADERS) $(SDC_FUNC) $(SYNTH_SCRIPT),$(SYNTH_CMD) $(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE)))
