@@ -12,7 +12,7 @@ UNITS = 10000
 
 def pin_kinds(path):
     kinds = {}
-    for name, body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\b", open(path).read(), re.MULTILINE | re.DOTALL):
+    for name, body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s", open(path).read(), re.MULTILINE | re.DOTALL):
         direction = re.search(r"DIRECTION\s+(\w+)", body)
         use = re.search(r"USE\s+(\w+)", body)
         kinds[name] = (direction.group(1) if direction else "-", use.group(1) if use else "-")
