@@ -160,3 +160,10 @@ eco1-handoff: $(ECO1_FLOW)/9_final.gds $(ECO1_FLOW)/9_final.v
 eco1-handoff-pins:
 	python3 scripts/handoff/compare_lef_pins.py $(HANDOFF_LEF) $(ECO1_HANDOFF)/lef/$(TOP).lef \
 	  | tee $(ECO1_HANDOFF)/reports/lef_pins.txt
+
+# PICTURE
+# The ECO's new cells over the die and its macros, committed as doc/images/eco1.svg
+.PHONY: eco1-picture
+
+eco1-picture: $(ECO1_FLOW)/9_final.def $(ECO1_FLOW)/eco1_changes.txt eco/eco1/draw.py
+	python3 eco/eco1/draw.py $(ECO1_FLOW)/9_final.def $(ECO1_FLOW)/eco1_changes.txt doc/images/eco1.svg $(LEF_FILES)

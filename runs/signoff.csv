@@ -15,3 +15,19 @@ tiree_frc,setup_slack_ns,0.021037
 tiree_frc,synth_cells,52803
 tiree_frc,timed_endpoints,54652
 tiree_frc,wire_length_um,794111
+tiree_frc_eco1,bench_ingress_latency,3
+tiree_frc_eco1,bench_line_cycles,27
+tiree_frc_eco1,bench_pixel_latency,3
+tiree_frc_eco1,cell_area_um2,10130
+tiree_frc_eco1,core_area_um2,92777.5
+tiree_frc_eco1,die_area_um2,151826
+tiree_frc_eco1,excepted_endpoints,4860
+tiree_frc_eco1,exceptions,24
+tiree_frc_eco1,hold_slack_ns,0.003932
+tiree_frc_eco1,max_delays_ns,9.081
+tiree_frc_eco1,period_ns,0.68025
+tiree_frc_eco1,power_mw,108.094
+tiree_frc_eco1,setup_slack_ns,0.021767
+tiree_frc_eco1,synth_cells,53301
+tiree_frc_eco1,timed_endpoints,54664
+tiree_frc_eco1,wire_length_um,804602

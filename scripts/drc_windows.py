@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import re
 import sys
 from pathlib import Path
 
@@ -55,6 +56,8 @@ def judged(run):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="+", type=Path, help="output folders of sign-off runs with drc")
+    parser.add_argument("--cells", nargs=2, type=Path, metavar=("DEF", "CHANGES"),
+                        help="a final DEF and an ECO's list of changes: count its added cells in judged windows")
     args = parser.parse_args()
 
     seen = set()
@@ -77,7 +80,35 @@ def main():
         if status != "pass" or violations:
             failed = 1
     print(f"distinct windows judged: {len(seen)}")
+    if args.cells:
+        inside, cells = added_cells_judged(*args.cells, seen)
+        print(f"added cells in judged windows: {inside} of {cells}")
+        if cells == 0:
+            print(f"FAIL no added cell of {args.cells[1]} found in {args.cells[0]}")
+            failed = 1
     return failed
+
+
+def added_cells_judged(def_path, changes_path, seen):
+    """Added cells of an ECO whose place lies in a judged window, on the grid of window_index."""
+    added = {line.split()[1] for line in changes_path.read_text().splitlines() if line.startswith("added ")}
+    text = def_path.read_text()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    x0, y0, x1, y1 = (float(v) / units for v in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups())
+    columns = round((x1 - x0) / WINDOW_UM)
+    rows = round((y1 - y0) / WINDOW_UM)
+    step_x = (x1 - x0) / columns
+    step_y = (y1 - y0) / rows
+    pattern = re.compile(r"^\s*- (\S+) \S+ (?:\+ SOURCE \S+ )?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", re.MULTILINE)
+    inside = 0
+    cells = 0
+    for name, x, y in pattern.findall(text):
+        if name.replace("\\", "") not in added:
+            continue
+        cells += 1
+        window = (int((float(x) / units - x0) / step_x), int((float(y) / units - y0) / step_y))
+        inside += window in seen
+    return inside, cells
 
 
 if __name__ == "__main__":
