@@ -32,6 +32,27 @@ The figures come from our own script (``scripts/report_domains.tcl``, run by ``m
 
 Between clk_fast and a divided clock the skew has no limit of its own. The divided trees start at the divider, which is clocked from the clk_fast root, so their registers sit 50 to 70 ps behind clk_fast's. The setup and hold slacks of those pairs carry that skew.
 
+Release 1.1
+~~~~~~~~~~~
+
+ECO 1 changed only register ring logic on ring_clk, so no path between the synchronous domains changed. Its layout gives these figures, by the same script on the layout of run 17 (``make eco1-signoff-scripts``):
+
+========= ========= ========= ========= ========= ========= ========= ========= =========
+Launch    Capture   Endpoints Pairs     Setup SS  Hold FF   Hold SS   Skew min  Skew max
+========= ========= ========= ========= ========= ========= ========= ========= =========
+clk_fast  clk_fast  2,082     12,118    +19.7     +9.6      +32.8     -6.7      +5.6
+clk_fast  clk_half  357       805       +242.0    +27.0     +75.6     +47.5     +60.7
+clk_fast  clk_qtr   1         5         +230.0    +52.7     +132.2    +72.0     +72.1
+clk_half  clk_fast  142       372       +168.7    +45.7     +102.1    -55.5     -48.8
+clk_half  clk_half  11,112    159,912   +286.9    +9.0      +26.9     -21.3     +27.5
+clk_half  clk_qtr   454       634       +385.8    +41.6     +126.9    +17.3     +34.0
+clk_qtr   clk_fast  2         2         +356.8    +70.9     +147.6    -71.0     -70.5
+clk_qtr   clk_half  94        838       +505.5    +39.8     +86.1     -27.3     -23.0
+clk_qtr   clk_qtr   11,524    677,287   +268.6    +9.3      +32.0     -12.4     +12.1
+========= ========= ========= ========= ========= ========= ========= ========= =========
+
+The divided-clock and reset simulation of the next section also passed on the ECO's routed netlist (``make eco1-sims``, five seeds), with the same edges.
+
 Divided clocks
 --------------
 

@@ -19,6 +19,7 @@ Run                        Stage reached   WNS (ps)   TNS (ps)  Hold (ps) Overfl
 14 clock trim              fill, GDS       +20.9      0         +7.8      0           0 (0)     n/a
 15 make signoff, DRC draws SIGNOFF PASS    +21.0 SO   0         +3.1 SO   0           0 (0)     10,103 cells
 16 release bars            SIGNOFF PASS    +21.0 SO   0         +3.1 SO   0           0 (0)     10,103 cells
+17 ECO 1, make signoff     SIGNOFF PASS    +21.8 SO   0         +3.9 SO   0           0 (0)     10,130 cells
 ========================== =============== ========== ========= ========= =========== ========= ================
 
 WNS is the worst setup slack at SS over all clocks, and hold the worst at FF over both modes. SO marks a figure of the sign-off command; the rest come from the flow's own reports. DRC counts the router's markers on signal wires, with its markers on supply straps in brackets. Area is the standard cell area, or the utilization where no area was reported.
@@ -40,3 +41,4 @@ Each record below says what the run decided:
 * 14_clock_trim: the late clk_qtr branch and its padding buffer taken out in the ECO, with every insertion and skew target at 12 ps or more of margin
 * 15_signoff_and_drc_draws: make signoff on the trimmed layout, the worst paths per group, DRC on three draws and the hand-off views
 * 16_release_bars: the release run on the layout of run 15
+* 17_eco1: ECO 1 (the STATUS event flags) on the routed database of 1.0, make signoff on both releases, the ECO's release bars, DRC draws and hand-off views, and the rebuilds byte for byte

@@ -1,15 +1,4 @@
 #!/usr/bin/env python3
-"""Finds the endpoints whose logic a resynthesis changed and writes their fan-in cones as a database patch.
-
-Usage: cones.py RELEASED.v PATCHED.v PATCH.tcl REPORT.txt LIBERTY...
-
-Endpoints are the data and enable pins of registers, clock gates and macros, and the output
-ports. Every endpoint is evaluated in both netlists on the same random values of the registers'
-outputs, macro outputs and input ports; one whose values differ anywhere, or that only the patched
-netlist has, is changed. The patch copies the patched netlist's cone of each changed endpoint, up to
-registers, macros and ports, which the database finds by name. The classification is by
-simulation, so the ECO netlist is proved equal to the patched RTL afterwards.
-"""
 import gzip
 import random
 import re
@@ -276,6 +265,10 @@ def main():
             if direction == "output" and function:
                 functions[(name, pin)] = compile_function(function)
 
+    # An endpoint is changed where the two netlists give it different values on the same random
+    # values of the registers, macro outputs and input ports, or where only the patched netlist has
+    # it. The simulation only chooses what to copy: the ECO's netlist is proved against the patched
+    # RTL afterwards.
     released = Netlist(released_path, cells)
     patched = Netlist(patched_path, cells)
     random.seed(1)

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the sign-off design file of ECO 1 from the released one, naming the patched copies of the RTL and bench."""
 import json
 import sys
 
