@@ -99,7 +99,7 @@ reg_in_data         32    Write data, or the data field of a read.
 Registers
 ---------
 
-Registers are 32 bits wide and live in the ring_clk domain. Values that the functional logic uses are taken over only by a commit, and status read back is a copy that the functional side refreshes at least every 2 us. Unused bits read as 0.
+Registers are 32 bits wide and live in the ring_clk domain. Values that the functional logic uses are taken over only by a commit, and status read back is a copy that the functional side offers every 256 clk_half cycles (348 ns), so a copy is never more than 2 us old. The ring side takes each copy a few ring_clk cycles after it is offered. Unused bits read as 0.
 
 ======= ================= ====== =========== ===========================================================
 Address Name              Access Reset       Fields
