@@ -58,14 +58,14 @@ export TOP PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_LIBS LEF_FILES DONT_USE RTL_FI
 export SYNTH_DIR SYNTH_THREADS FLOW_DIR NETLIST SDC_FUNC SDC_SHIFT SIGNOFF_DIR CTS_TOOL_ARGS ECO_HOLD_ARGS
 
 .PHONY: all synth floorplan pdn scan-swap place cts-trial cts route eco final gds power-sources picture \
-  picture-routed check-floorplan early equivalence signoff signoff-release model versions clean FORCE
+  picture-routed check-floorplan early equivalence signoff model versions clean FORCE
 
 all: place cts-trial picture check-floorplan
 
 # CONTENT STAMPS
 # A stamp is the hash of its inputs' contents and settings. It is rewritten only when that hash
 # changes, so a stage reruns on a changed input and never on a touched one. The new hash goes to a
-# file named by the shell's process, since make signoff checks the stamps from two makes at once.
+# file named by the shell's process, so that two makes may check the stamps at once.
 # Each layout stage hashes only the sections of flow/settings.tcl that it reads (headings in
 # capitals), so that a change of, say, the placement density restarts the flow at placement.
 FLOW_SETTINGS   := flow/settings.tcl
@@ -186,9 +186,6 @@ EARLY_DIR   := $(BUILD)/signoff-early
 early: $(FLOW_DIR)/4_place.def
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW_DIR)/4_place.def --out $(EARLY_DIR)
 
-# ECO 1 comes ahead of sign-off, which names its files.
-include mk/eco1.mk
-
 # SIGN-OFF
 # The command judges the final layout, then our own scripts measure what it does not. Every part
 # runs even when an earlier one fails, and the target fails if any did. SIGNOFF_ARGS=--record
@@ -197,24 +194,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 SIGNOFF_OUT  := $(BUILD)/signoff/$(TOP)
 
-# make signoff judges release 1.0 and ECO 1 side by side, each on its own share of the cores.
-SIGNOFF_PAIR_JOBS ?= 6
-
-signoff: $(FLOW_DIR)/9_final.gds $(FLOW_DIR)/9_final.v $(ECO1_FLOW)/9_final.gds $(ECO1_FLOW)/9_final.v \
-  $(ECO1_NETLIST) $(ECO1_DESIGN)
-	@mkdir -p $(BUILD)/signoff
-	rc=0; \
-	$(MAKE) --no-print-directory signoff-release SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS) \
-	  > $(BUILD)/signoff/release.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory signoff-eco1 SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS) \
-	  > $(BUILD)/signoff/eco1.log 2>&1 & eco=$$!; \
-	wait $$release || rc=1; \
-	wait $$eco || rc=1; \
-	echo "RELEASE 1.0"; cat $(BUILD)/signoff/release.log; \
-	echo "ECO 1"; cat $(BUILD)/signoff/eco1.log; \
-	exit $$rc
-
-signoff-release: $(FLOW_DIR)/9_final.gds $(FLOW_DIR)/9_final.v
+signoff: $(FLOW_DIR)/9_final.gds $(FLOW_DIR)/9_final.v
 	rc=0; \
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || rc=1; \
 	$(MAKE) --no-print-directory signoff-scripts || rc=1; \
@@ -235,7 +215,7 @@ clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) $(EARLY_DIR) $(EQ_DIR)
 
 # EQUIVALENCE AND OWN SIMULATION CHECKS
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/checks.mk
 include tools/scan.mk
 include mk/checks_signoff.mk

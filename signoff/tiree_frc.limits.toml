@@ -91,3 +91,10 @@ max = 3
 [[goal]]
 figure = "die_area_um2"
 max = 151830
+
+# POWER ON THE WORKLOAD
+# Every macro clock runs only on the edges on which the macro is accessed (release 1.2).
+
+[[goal]]
+figure = "power_mw"
+max = 65
