@@ -1,6 +1,8 @@
-// Triple frame buffer of 24 single-port macros, 8 per buffer.
+// Triple frame buffer of 24 single-port macros, 8 per buffer. Each macro's clock is gated by the
+// macro's own access, and runs on every edge while test_enable is high.
 module frame_store (
     input          clk,
+    input          test_enable,
     input          write,
     input  [1:0]   write_buffer,
     input  [10:0]  write_address,
@@ -25,6 +27,7 @@ module frame_store (
             for (k = 0; k < 8; k = k + 1) begin : g_slice
                 sram_frame u_sram (
                     .clk        (clk),
+                    .test_enable (test_enable),
                     .enable     (buffer_write || buffer_read),
                     .write      (buffer_write),
                     .address    (buffer_read ? read_address : write_address),

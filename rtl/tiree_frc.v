@@ -230,6 +230,7 @@ module tiree_frc #(
 
     frame_store u_frame_store (
         .clk           (clk_half),
+        .test_enable   (scan_en),
         .write         (store_write),
         .write_buffer  (store_write_buffer),
         .write_address (store_write_address),
@@ -268,6 +269,7 @@ module tiree_frc #(
     wire [63:0] rate_read_data;
 
     sram_twoclock u_rate_buffer (
+        .test_enable   (scan_en),
         .write_clk     (clk_half),
         .write_enable  (rate_write),
         .write_address (rate_write_address),
@@ -319,6 +321,7 @@ module tiree_frc #(
     wire [63:0] line_read_data;
 
     sram_twoclock u_line_buffer (
+        .test_enable   (scan_en),
         .write_clk     (clk_qtr),
         .write_enable  (line_write),
         .write_address (line_write_address),
