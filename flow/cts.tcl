@@ -130,22 +130,11 @@ if {$clock_path_swapped != [llength $clock_path_muxes] + $clock_gate_count} {
 }
 puts "clock tree: $clock_path_swapped clock path cells in SLVT"
 
-# SRAM CLOCKS OFF THE MACRO TREE
-# The tree builder puts macros on a tree of their own, clocked far ahead of the flops, which costs
-# hold buffers at every macro input. Their clock pins are taken off here and hung on the register
-# tree afterwards.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[regexp {^[wr]?clk$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      lappend sram_clocks [list $iterm [$iterm getNet]]
-      $iterm disconnect
-    }
-  }
-}
+# MACRO CLOCKS OFF THE TREE
+# Each macro clock pin and its own gate leave their nets until the tree is built
+# (flow/macro_clocks.tcl).
+source flow/macro_clocks.tcl
+set sram_clocks [take_macro_clocks $block]
 
 # DIVIDER ON THE ROOT
 # The divider flops start the divided trees, so they are clocked straight from the root net
@@ -167,50 +156,17 @@ foreach entry $divider_clocks {
   $iterm connect [tree_root $net]
 }
 
-# MACRO CLOCK BUFFERS
-# Each macro clock pin gets a buffer of its own beside it, fed from the parent of the nearest leaf
-# buffer. A macro clock pin loads like some fifty flops, so on a shared leaf it would lag the
-# registers by a whole buffer delay and more.
-set macro_buffer_master [$db findMaster $tree_macro_buffer]
-set hung 0
-foreach entry $sram_clocks {
-  lassign $entry iterm root
-  set pin_box [$iterm getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best {}
-  set best_distance 0
-  foreach leaf [tree_leaf_nets [tree_root $root]] {
-    set driver [net_driver $leaf]
-    if {$driver eq ""} {
-      continue
-    }
-    lassign [$driver getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
-    }
-  }
-  incr hung
-  if {$best eq "" || ![is_tree_cell [net_driver [net_input_of $best]]]} {
-    # A tree of one level has no parent, so the pin goes on the root.
-    $iterm connect [tree_root $root]
-    continue
-  }
-  set suffix [regsub -all {[^A-Za-z0-9]+} "[[$iterm getInst] getName] [[$iterm getMTerm] getName]" _]
-  set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_$suffix]
-  set net [odb::dbNet_create $block clknet_macro_$suffix]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [net_input_of $best]
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-}
+# MACRO CLOCK BRANCHES
+# Each pin hangs as parent, gate, pin buffer, pin, fed from the parent of the nearest leaf buffer.
+# A macro clock pin loads like some fifty flops, so its buffer of its own keeps its slew and
+# delay near a leaf's.
+set macro_hung [hang_macro_clocks $block $sram_clocks \
+  [expr {$macro_pin_buffer eq "" ? "" : [$db findMaster $macro_pin_buffer]}] \
+  [expr {$macro_gate_cell eq "" ? "" : [$db findMaster $macro_gate_cell]}]]
 global_connect
 detailed_placement
-puts "clock tree: $hung macro clock pins hung on the register tree"
+puts "clock tree: [llength $macro_hung] macro clock pins hung on the register tree,\
+  [llength [lsearch -all -index 1 -not $macro_hung {}]] of them behind their own gate"
 
 # RING CLOCK IN LVT
 set ring_mux [$block findInst $ring_clock_root]
@@ -264,6 +220,22 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
 report_insertion "clock tree"
+
+# MACRO PINS AT THE REGISTER MEAN
+# The gate and the pin buffer come after the leaf level, so a macro pin may come in later than its
+# domain's registers. Such a gate is fed one level higher, and again while it stays late.
+set raised 0
+for {set round 0} {$round < $macro_raise_rounds} {incr round} {
+  set moved [raise_late_macro_clocks $macro_hung $macro_clock_late]
+  if {$moved == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  incr raised $moved
+}
+puts "clock tree: macro clock gates fed a level higher $raised times"
+report_macro_clocks "macro clocks" $macro_hung
 
 # CLK_FAST UP TO ITS ALLOCATION
 # On SLVT buffers the clk_fast tree comes in some 150 ps ahead of the divided clocks, which every

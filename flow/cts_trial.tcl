@@ -81,22 +81,14 @@ proc net_input_of {inst} {
   return NULL
 }
 
-# SRAM CLOCKS OFF THE MACRO TREE
-# The tree builder puts macros on a tree of their own, clocked far ahead of the flops, which
-# costs hold buffers at every macro input. Their clock pins are taken off here and hung on the
-# register tree afterwards.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[regexp {^[wr]?clk$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      lappend sram_clocks [list $iterm [$iterm getNet]]
-      $iterm disconnect
-    }
-  }
+# MACRO CLOCKS OFF THE TREE
+# Each macro clock pin and its own gate leave their nets until the tree is built
+# (flow/macro_clocks.tcl).
+proc is_tree_cell {inst} {
+  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
 }
+source flow/macro_clocks.tcl
+set sram_clocks [take_macro_clocks $block]
 
 # DIVIDER ON THE ROOT
 # The divider flops start the divided trees, so they are clocked straight from the root net
@@ -123,52 +115,12 @@ foreach entry $divider_clocks {
   $iterm connect [tree_root $net]
 }
 
-# MACRO CLOCK BUFFERS
-# Each macro clock pin gets a buffer of its own beside it, fed from the parent of the nearest leaf
-# buffer. A macro clock pin loads like some fifty flops, so on a shared leaf it would lag the
-# registers by a whole buffer delay and more.
-set hung 0
-foreach entry $sram_clocks {
-  lassign $entry iterm root
-  set pin_box [$iterm getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best {}
-  set best_distance 0
-  foreach leaf [tree_leaf_nets [tree_root $root]] {
-    set driver [net_driver $leaf]
-    if {$driver eq ""} {
-      continue
-    }
-    lassign [$driver getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
-    }
-  }
-  set macro_name [[$iterm getInst] getName]
-  set suffix [regsub -all {[^A-Za-z0-9]+} "$macro_name [[$iterm getMTerm] getName]" _]
-  if {$best eq "" || [regexp {^(BUF|INV)} [[[net_driver [net_input_of $best]] getMaster] getName]] == 0} {
-    # A tree of one level has no parent: the pin goes on the root.
-    $iterm connect [tree_root $root]
-    incr hung
-    continue
-  }
-  set parent [net_input_of $best]
-  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$suffix]
-  set net [odb::dbNet_create $block clknet_macro_$suffix]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  incr hung
-}
+# MACRO CLOCK BRANCHES
+# Each pin hangs as parent, gate, pin buffer, pin, fed from the parent of the nearest leaf buffer.
+set macro_hung [hang_macro_clocks $block $sram_clocks [[ord::get_db] findMaster $cts_macro_buffer]]
 global_connect
 detailed_placement
-puts "clock tree trial: $hung macro clock pins hung on the register tree"
+puts "clock tree trial: [llength $macro_hung] macro clock pins hung on the register tree"
 
 # The port budgets count from the mean clock arrival at the port registers, which only the built
 # tree gives, so the constraints are read again.

@@ -27,7 +27,8 @@ set repaired 0
 # and they alone set the insertion maximum. For a late register, the padding buffer nearest above
 # its leaf is taken out of the chain, where the whole branch below it then still arrives within
 # the trim limit and no more than the set lead ahead of the domain's earliest register. A macro
-# clock pin still late after that has its buffer fed one tree level higher.
+# clock pin still late after that has its buffer, or the gate ahead of it, fed one tree level
+# higher.
 proc tree_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
@@ -76,6 +77,7 @@ if {[llength $late_pins] > 0} {
 }
 
 set trimmed_cells {}
+set moved_cells {}
 set trimmed_nets {}
 set bypassed {}
 set late_macros {}
@@ -146,15 +148,33 @@ foreach pin $late_macros {
   }
   set driver [tree_driver [[sta::sta_to_db_pin $pin] getNet]]
   set input [$driver findITerm A]
+  # Behind its own gate, the gate's clock input is what moves.
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [regexp $macro_gate_cells [[[$iterm getInst] getMaster] getName]]} {
+      set driver [$iterm getInst]
+      set input [$driver findITerm CLK]
+    }
+  }
   set parent [tree_driver [$input getNet]]
   if {$parent eq ""} {
     continue
   }
   set higher [[$parent findITerm A] getNet]
   lappend trimmed_nets [$input getNet] $higher
+  set touch [$driver isDoNotTouch]
+  $driver setDoNotTouch 0
   $input disconnect
   $input connect $higher
+  $driver setDoNotTouch $touch
   lappend trimmed_cells $driver
+  # A gate that stands with its feed moves up with it, so that the long wire stays on the gate.
+  set feed_driver [tree_driver $higher]
+  if {[$input getMTerm] ne "NULL" && [[$input getMTerm] getName] eq "CLK" && $macro_gate_place eq "feed" &&
+      $feed_driver ne ""} {
+    $driver setLocation {*}[$feed_driver getLocation]
+    lappend moved_cells $driver
+    lappend trimmed_nets [[$driver findITerm GCLK] getNet]
+  }
   puts [format "eco: %s at %.1f ps, its buffer now fed ahead of %s" [get_full_name $pin] $arrival [$parent getName]]
 }
 puts "eco: [llength $late_pins] clock pins over the trim limit, [llength $trimmed_cells] macro buffers fed higher,\
@@ -211,7 +231,8 @@ set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] ||
+      $inst in $moved_cells} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED

@@ -110,6 +110,14 @@ set scan_exclude     {u_clock_reset.u_ring_reset_sync.*}
 # The band has room for about four times its cells. An even spread keeps each unit near its pins
 # and channel mouths, where a packed target gathers all of them in the middle.
 set place_density uniform
+# Regions that hold ingress port stages at their edges: name, cells, pins, edge. Each is as
+# deep as the specification's 40 um reach less room for the port buffers, and spans the pins'
+# height with a margin.
+set ingress_regions {
+  ingress_west u_ingress_tap.stage1_* ing_in_* west
+}
+set ingress_region_depth  30
+set ingress_region_margin 6
 
 # CLOCK TREE TRIAL
 set cts_root_buffer  BUFx12_ASAP7_75t_L
@@ -118,6 +126,9 @@ set cts_wire_layer   M5
 set cts_max_skew     30
 set divider_flops    {^u_clock_reset\.divider\\?\[}  ;# a regular expression
 set insertion_target {clk_fast 380 clk_half 450 clk_qtr 450}
+# A macro clock pin's own gate, and the pin buffer behind it in the trial
+set macro_gate_cells {^ICGx\d+_ASAP7_75t_(R|SL)$}  ;# a regular expression
+set cts_macro_buffer BUFx12_ASAP7_75t_L
 
 # REPORTS
 # Worst and total negative setup slack for each capturing clock, in ps.
@@ -261,7 +272,17 @@ proc report_insertion {title} {
 set divider_flop_cell     SDFHx4_ASAP7_75t_SL
 set clock_path_muxes      {u_clock_reset.u_mux_fast.u_cell u_clock_reset.u_mux_half.u_cell u_clock_reset.u_mux_qtr.u_cell}
 set clock_gate_cells      {^ICGx\d+_ASAP7_75t_R$}  ;# a regular expression
-set clock_gate_count      6
+set clock_gate_count      34  ;# 6 in the decoder and one on each of the 28 macro clock pins
+# Each macro clock branch is feed net, gate, pin buffer, pin. The gate stands beside the driver of
+# its feed net, so that the long wire to the macro is driven by the gate (ICGx5 in place of the
+# RTL's ICGx1) and adds no load to the tree, and the pin buffer stands beside the pin. A pin that
+# comes in more than macro_clock_late ps after its domain's register mean at SS has its gate fed
+# one level higher, for up to macro_raise_rounds rounds.
+set macro_gate_cell       ICGx5_ASAP7_75t_SL
+set macro_pin_buffer      BUFx24_ASAP7_75t_SL
+set macro_gate_place      feed
+set macro_clock_late      12
+set macro_raise_rounds    3
 set divider_inverter_cell INVx4_ASAP7_75t_SL
 set tree_root_buffer      BUFx24_ASAP7_75t_SL
 set tree_buffers          {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}

@@ -6,7 +6,7 @@ FINAL_DB       ?= $(FLOW_DIR)/9_final.odb
 FINAL_SPEF     ?= $(FLOW_DIR)/9_final.spef
 REPORT_TIMEOUT ?= 1800
 
-.PHONY: report-clocks report-domains report-cells signoff-scripts
+.PHONY: report-clocks report-domains report-cells signoff-scripts report-clocks-trial report-macro-branches macro-branches
 
 # Runs scripts/$(1).tcl once for each corner in $(2), each in a session of its own. A session
 # that ends without its verdict line gets a CHECK FAIL line and the end of its log.
@@ -30,14 +30,41 @@ define run_report
 	echo "$@: CHECK PASS" | tee -a $(REPORT_DIR)/$(1).txt
 endef
 
+REPORT_CORNERS ?= ss ff
+
 report-clocks:
-	$(call run_report,report_clocks,ss ff)
+	$(call run_report,report_clocks,$(REPORT_CORNERS))
 
 report-domains:
 	$(call run_report,report_domains,ss ff)
 
 report-cells:
 	$(call run_report,report_cells,final)
+
+# MACRO CLOCK TRIAL
+# The macro clock branches on the placed database with the built tree, before routing: pin slew at
+# TT, hold at the macro inputs at FF, and insertion and skew with the macro pins at SS.
+TRIAL_DIR ?= $(BUILD)/reports/trial
+
+.PHONY: macro-clock-trial
+
+macro-clock-trial: $(FLOW_DIR)/5_cts.odb
+	@failed=""; \
+	$(MAKE) --no-print-directory report-clocks-trial || failed="$$failed clocks"; \
+	$(MAKE) --no-print-directory report-macro-branches || failed="$$failed branches"; \
+	if [ -n "$$failed" ]; then echo "macro-clock-trial: CHECK FAIL ($${failed# })"; exit 1; fi; \
+	echo "macro-clock-trial: CHECK PASS"
+
+report-clocks-trial:
+	$(MAKE) --no-print-directory report-clocks REPORT_DIR=$(TRIAL_DIR) FINAL_DB=$(FLOW_DIR)/5_cts.odb FINAL_SPEF=placement \
+	  REPORT_CORNERS=ss
+
+report-macro-branches:
+	$(MAKE) --no-print-directory REPORT_DIR=$(TRIAL_DIR) FINAL_DB=$(FLOW_DIR)/5_cts.odb FINAL_SPEF=placement \
+	  macro-branches
+
+macro-branches:
+	$(call run_report,macro_clock_trial,tt ff)
 
 # The floorplan check is run here without its make target, whose prerequisite would rebuild the
 # placed stage whenever a flow input has changed.
