@@ -79,3 +79,53 @@ The plan was reviewed by reading it against the requirements and working concret
      - medium
      - Both resets are required after scan, with ring_rst_n low for its minimum before rst_n is released. The handshake acts only on a synchronized rising request.
      - reset_min run from a random start state. Gate-level scan-exit simulation at sign-off, which checks that the register ring is idle and nothing is committed.
+
+Release 1.2: macro clock gating
+-------------------------------
+
+Release 1.2 gates every macro clock pin (specification, Macro clock gating). The plan of the change was reviewed in the same way, against the requirements, by a reviewer who had no part in it. The first three rows were found in the review of the plan, before the RTL. The rest come from the review of the specification, the RTL and the first layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Case
+     - Severity
+     - Fix (or reason for none)
+     - Test or run
+   * - G1. The released clock-tree step hangs each macro clock pin on a BUFx24 of its own. With a gate in the path it finds no leaf net and joins the pin straight to the gate. An ICGx1 into the 25 fF pin gives about 120 ps of delay and 251 ps of slew at SS, and 167 ps of slew at TT against the sign-off clock pin limit of 60 ps. The pins land at 520 to 560 ps against the 450 ps target, and the worst FF hold at a macro input (+8.1 ps in 1.0) falls to about -50 ps.
+     - high
+     - Each branch is parent, gate, pin buffer, pin, with the gate and the buffer beside the pin, and the tree is balanced at the macro pin. The gate and the buffer add about 25 ps at SS, so a gate whose pin comes in late is fed one level higher.
+     - Macro clock trial on the placed database with the built tree (TT pin slew, insertion, skew, FF hold at the macro inputs), then the sign-off clock and timing checks.
+   * - G2. A bench cannot count gated clock edges. A gate held open changes no output, a sign-off bench may not look inside the block, and an extra bench does not count at a release.
+     - medium
+     - The sign-off command's mutant analysis models clock gates and replaces such a mutant as proved. The gating rule is checked by our own simulation of the routed netlist on the workload, which counts each macro's clock edges against its accesses.
+     - That simulation, seen to fail on a netlist with one gate held open.
+   * - G3. The clock-tree stage checks that it swapped the three muxes and 6 gates to SLVT. With 28 more gates it stops ("swapped 37 clock path cells to SLVT, expected 9").
+     - low
+     - The count becomes 34, listed with the macro clock step among the flow's changes.
+     - CI's full-size flow through detailed routing.
+   * - G4. The first routed layout of 1.2 missed clk_fast setup by 6.7 ps on ing_in_data[19] (flow timing; 9.2 ps at sign-off). The ECO's hold repairs, functional and then shift mode, padded the ingress inputs, whose stage-1 flops stood 105 to 122 um from their pins behind a BUFx2 on a 70 um wire. Resizing a hold buffer there rerouted that wire, and the path lost 41 ps against the 25 ps the repair kept in hand. Shift-mode hold repair sees no functional constraint at all.
+     - high
+     - Stage 1 of the ingress ring is held by a placement region at the west edge, level with its pins (specification, Ingress path). Its flops now stand within 32 um of their pins, and the inputs keep their setup through the ECO.
+     - Run 18: sign-off setup at SS on the ingress inputs, and the flow's final report.
+   * - G5. The gating rule and the reset statement disagree. The first divided edge after rst_n rises still sees the stale reset level, so the first two clk_half edges run from the old state, and an enable may be high on them: in a four-state run of the RTL workload every gated clock is unknown on those two edges, and each macro sees two edges more than its accesses.
+     - low
+     - The specification says what happens on those two edges (a write may be taken, which is harmless since no buffer is valid after rst_n). The gating check counts the rule from the third clk_half edge after the rst_n release.
+     - The gating simulation of the routed netlist, and the four-state reset simulation, which requires every gated macro clock known after reset.
+   * - G6. The power estimate weighted the register files' clock pins wrongly (the weights summed to 1.25) and took 0.2% for the rate buffer, which the workload accesses on 3.8% and 6.6% of its edges.
+     - low
+     - The estimate is given a clock pin at a time with the workload's access shares: 1.23 mW on the gated pins, 56.9 mW in all, against 65 mW.
+     - Sign-off power on the routed workload (run 18).
+   * - G7. With placement estimates the clock report's count of unannotated drivers was set to zero, so that check could not fail in the trial.
+     - low
+     - On placement estimates the report says that the count is not taken. The count stays in force on the routed layout.
+     - The clock report on the routed layout.
+   * - G8. The plan said the command's mutant analysis proves a held-open gate invisible. A gate's enable is the same net as its macro's enable pin, so no single mutant holds a gate open.
+     - low
+     - The claim is dropped. The gating rule rests on our own simulation alone.
+     - The gating simulation, seen to fail on a netlist with one gate's enable tied high.
+   * - G9. The gate and the pin buffer add 26 to 60 ps after the leaf level, not 25 (first placed trial). Feeding a gate that stands beside its pin one level higher hangs the long wire to the macro on the tree, and in one trial that pulled the clk_half register mean 34 ps later and its latest register to 495 ps at placement.
+     - medium
+     - The gate stands beside the driver of its feed net and drives the wire to the macro itself, as an ICGx5, with the BUFx24 beside the pin. A raised gate moves with its feed, in the clock-tree stage and in the ECO. The gated nets of the farthest macros then reach up to 187 ps of slew at TT at the pin buffer's input, within the Liberty limit. The pins themselves see under 23 ps.
+     - Macro clock trial (TT pin slew, FF hold at the macro inputs) and the clock report on the routed layout.

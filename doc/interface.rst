@@ -111,7 +111,7 @@ Address Name              Access Reset       Fields
 0x05    ECC_COUNTS        RO     0           [15:0] corrected code words, [31:16] uncorrectable ones
 0x06    FRAME_COUNTS      RO     0           [15:0] frames completed, [31:16] underruns
 0x07    DISPLAY           RO     0           [7:0] sequence number of the frame shown, [15:8] of the newest complete frame
-0x08    DECODE_CYCLES     RO     0           [7:0] clk_qtr cycles of the last line's decode, [15:8] their maximum, [31:16] maximum cycles from fsync_line to a complete line
+0x08    DECODE_CYCLES     RO     0           [7:0] clk_qtr cycles of the last line's decode, [15:8] their maximum, [31:16] maximum cycles from the decoder taking a line command to a complete line
 0x10    GEOMETRY          RW     0x0438_0008 [10:0] slice_height in lines, [26:16] picture_height in lines
 0x11    RC_START          RW     0x0000_0004 [3:0] initial_qp, [31:16] initial_fullness in bits
 0x12    RC_MODEL          RW     0x0033_1000 [15:0] rc_model_size in bits, [19:16] tgt_offset_hi, [23:20] tgt_offset_lo

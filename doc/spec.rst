@@ -293,7 +293,8 @@ From release 1.2 a macro's clock runs only on the edges on which the macro reads
 * Each of the 28 macro clock pins has a clock gate of its own (clock_gate wrapper, the kit's latch-based integrated clock gate), instantiated in the macro's wrapper: 24 on clk_half in the frame store (sram_frame), and two in each register file (sram_twoclock): the rate buffer's write clock on clk_half and read clock on clk_qtr, and the line buffer's write and read clocks, both on clk_qtr. With the decoder's six, the tile has 34 clock gates.
 * A gate's enable is the access that its macro makes on that edge, the same signal that drives the macro's own enable pin: for frame store macro k of buffer b, a write of buffer b or a read of buffer b (ce_in); for a register file port, its write or read enable. The macro's enable pin stays driven as before, so a gate held open changes no output.
 * The gate latches its enable while its clock is low, so the enable must settle before the rising edge at the gate's clock input, which comes ahead of the macro's pin by the gate and the pin buffer. The enables are timed by the gate's setup check at SS. They are registered signals or shallow functions of registered signals: store_read is a register of the reader, store_write is the writer's decision from registered state, rate_write is a register of the read path, rate_read is the decoder fetch's issue, line_write is the decoder output's valid register and line_read is the pixel ring's slot decode. No pipeline cycle is added, so no latency changes: line decode stays at 27 clk_qtr cycles and the ingress and pixel latencies at 3 cycles.
-* test_enable is scan_en, so in shift mode every gate is open and every macro is clocked by scan_clk as before. During the reset sequence no macro is accessed, so its gate stays closed and the macro sees no edge; its enable is a reset register or a function of reset registers, so it is known from the first edge of the extension on.
+* test_enable is scan_en, so in shift mode every gate is open and every macro is clocked by scan_clk as before.
+* After rst_n rises, the first divided edge still sees the stale reset level (Resets), so the first two clk_half edges run from whatever state the registers held, and an enable may be high on them. After a reset in mid-traffic the frame store, the rate buffer and the line buffer may then take a write, as in 1.1, which is harmless because no buffer is valid after rst_n. From a power-up with unknown state the enables are unknown on those two edges. From the third edge on every enable comes from reset registers, so it is known and low until the first access.
 * Clock tree: each macro clock pin hangs as feed net, gate, pin buffer, pin. The feed is the parent net of the tree's leaf buffer nearest the pin, as for the pin buffer in 1.1. The pin keeps a BUFx24 of its own beside it, so the 25 fF pin sees a leaf's slew. The gate stands beside the driver of its feed net and drives the wire to the macro, so it is taken as ICGx5 (SLVT) in place of the RTL's ICGx1. The tree is balanced at the macro pin, not at the gate's input. The gate and the pin buffer come after the leaf level, so a gate whose pin comes in more than 12 ps after the mean of its domain's registers at SS is fed one tree level higher, for up to three rounds. Standing with its feed, the gate adds only its clock pin to the tree's nets, and the long wire to the macro hangs on the gate.
 * The insertion limits (450 ps at SS for the divided clocks, macros included) and the skew limit (60 ps within each domain and between clk_half and clk_qtr on shared paths) are unchanged and count the macro pins behind their gates.
 
@@ -505,7 +506,20 @@ Power
 
 The sign-off power is taken on the workload run of the bench, on the routed netlist with extracted parasitics, at the typical corner. Release 1.1 drew 108.1 mW (run 17), 92.8 mW of it in the 26 macros. 37.0 mW of that is the fixed figure of the macros (24 x 1.5 + 2 x 0.5 mW) and the rest is their Liberty internal power, almost all on the clock pins: the typical views charge 1.345 pJ on each clock edge, so 2 x 1.345 pJ x 735 MHz = 1.98 mW for each frame store macro (47.4 mW for 24) and 4.9 mW for the four register file clock pins (one at clk_half, three at clk_qtr).
 
-With gating, a macro's clock pin power scales with the share of edges on which it is accessed. The workload runs the tile at its compressed line timing: the frame store is accessed on under 1% of its edges (writes of the own column's words, reads of a slice row's words per line), the rate buffer likewise, and the line buffer on about 40% (decoder writes and pixel ring reads). Estimate at the review's rates (frame store 0.7%, rate buffer 0.2%, line buffer 42%): 47.4 x 0.007 + 4.9 x (0.002 x 3 / 4 + 0.42 / 2) = 0.3 + 1.0 mW on macro clock pins, against 52.4 mW in 1.1; the 28 gates see every edge at their clock inputs, as the pin buffers did in 1.1. So about 108.1 - 51 = 57 mW, against the goal of 65 mW. The macro figures rest on typical-only views with an unconditional clock energy, so the saving is an estimate of the real memories' behaviour; the run record gives the measured rates and power.
+With gating, a macro clock pin's power scales with the share of its edges on which the macro is accessed. On the workload of the RTL bench (218,443 clk_half and 109,222 clk_qtr edges) the shares are:
+
+=============================== ========== ======== ============= ================
+Clock pin                       Clock      Accesses Share of edges Gated power, mW
+=============================== ========== ======== ============= ================
+Frame store, buffer written     clk_half   4,080    1.87%          8 x 0.037
+Frame store, other two buffers  clk_half   0        0              0
+Rate buffer, write              clk_half   8,220    3.76%          0.074
+Rate buffer, read               clk_qtr    7,160    6.56%          0.065
+Line buffer, write              clk_qtr    43,960   40.2%          0.398
+Line buffer, read               clk_qtr    43,920   40.2%          0.398
+=============================== ========== ======== ============= ================
+
+Each pin's ungated power is 2 x 1.345 pJ x its clock frequency (1.977 mW at clk_half, 0.989 mW at clk_qtr). The gated clock pins then draw 0.30 + 0.07 + 0.07 + 0.40 + 0.40 = 1.23 mW against 52.4 mW in 1.1, and the 28 gates see every edge at their clock inputs, as the pin buffers did in 1.1. So the estimate is 108.1 - 52.4 + 1.2 = 56.9 mW, against the goal of 65 mW. The macro figures rest on typical-only views with an unconditional clock energy, so the saving is an estimate of the real memories' behaviour. The run record gives the measured power.
 
 Legal parameter ranges
 ----------------------
@@ -584,7 +598,7 @@ What is not verified
 
 * No VESA conformance streams are available. The decoder is checked only against our model and its encoder, and compliance with the VESA bit stream is not claimed.
 * The SRAM models are typical-only, so the read path timing, the macro hold margins and the IR figures that rest on them are estimates. So is the power saving of the macro clock gates, since the views charge the same clock pin energy on every edge, enabled or not.
-* A gate held open changes no output, so no bench sees it. The gating rule is checked only by our own simulation of the routed netlist on the workload; the sign-off command's mutant analysis proves such mutants invisible at the ports.
+* A gate held open changes no output, so no bench sees it. The gating rule is checked only by our own simulation of the routed netlist on the workload. A mutant of the sign-off command cannot hold a gate open by itself, because a gate's enable is the same net as its macro's enable pin.
 * The Murphi models run at their smallest size, and larger configurations are covered only by the testbench.
 * Mutants 13 (bit 7 of the decoder's cycle count held at 0) and 15 (history entry 20 written on every decoder clock) are caught only by the late run of the decoder wait bench, whose stimulus is outside the interface: this column's chunks for lines 2 to 7 arrive after those of LAST_COLUMN. No legal sequence reaches them. The frame store writes two rate buffer entries a cycle while the decoder reads one, so a line waits only on its own reads, for well under the 128 cycles that bit 7 needs, and a group coded from the history needs at most one word, so it never waits. The bench's heavy run shows such legal waits, with groups of up to 101 bits at qp 0, and checks the decoded pixels against the model. An extra bench does not count at a release, where the design's own bench scores 28 of 30.
 * The sign-off DRC judges a sample of the die's 10 um windows, weighted to the logic band. Three draws judged 462 of the 1,530 windows without a marker (run 15). The rest, mostly over the frame store macros, has not been run through the deck.

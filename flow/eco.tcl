@@ -180,6 +180,62 @@ foreach pin $late_macros {
 puts "eco: [llength $late_pins] clock pins over the trim limit, [llength $trimmed_cells] macro buffers fed higher,\
   [llength $bypassed] padding buffers taken out"
 
+# PORT BUFFERS
+# Every input port must meet a buffer or an inverter first, and every output port be driven by one.
+# Setup repair may take a port buffer out, so a port that meets logic gets a buffer of its own
+# beside its pin. The clock and scan select inputs of the kit cells that the constraints name are
+# left as they are.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set logic {}
+  set driver ""
+  set fixed 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[$iterm getInst] isDoNotTouch]} {
+      set fixed 1
+    } elseif {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend logic $iterm
+    }
+  }
+  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+  if {$fixed || ($output ? ($driver eq "" || [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]) :
+                 [llength $logic] == 0)} {
+    continue
+  }
+  if {!$repaired} {
+    global_route -start_incremental
+    incr repaired
+  }
+  set name "port_buffer_[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_port_buffer] $name]
+  set inner [odb::dbNet_create $block ${name}_net]
+  if {$output} {
+    $driver disconnect
+    $driver connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  } else {
+    foreach iterm $logic {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+  puts "eco: [$bterm getName] met logic without a buffer, and has one now"
+}
+puts "eco: $port_buffers port buffers added"
+
 # FUNCTIONAL MODE
 report_corner_slacks "routed"
 set setup_worst [worst_slack -max]

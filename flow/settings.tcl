@@ -444,6 +444,8 @@ set eco_hold_target  8
 # Functional hold repair keeps this much setup in hand, since the routed wires of its buffers on
 # the ingress inputs cost some 10 ps more than their estimate.
 set eco_hold_setup_margin 25
+# The buffer that a port gets where it meets logic
+set eco_port_buffer BUFx2_ASAP7_75t_R
 
 # The latest clock pin arrival, in ps at SS, that the ECO leaves in a register branch of each
 # divided clock: 14 ps under the insertion target, 10 of them kept as margin and the rest for what

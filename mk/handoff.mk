@@ -33,7 +33,7 @@ HANDOFF_SPEF_PATTERN := $(HANDOFF_DIR)/spef/$(TOP)_%s.spef
 
 HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_PHYSICAL) $(HANDOFF_LEF) $(HANDOFF_SPEFS) \
                  $(HANDOFF_LIBS) $(HANDOFF_SDCS)
-HANDOFF_CHECKS := handoff-check-gds handoff-check-netlist handoff-check-equivalence handoff-check-lef \
+HANDOFF_CHECKS := handoff-check-gds handoff-check-netlist handoff-check-equivalence handoff-check-lef handoff-check-pins \
                   handoff-check-liberty handoff-check-spef handoff-check-sdc
 
 .PHONY: handoff handoff-views $(HANDOFF_CHECKS)
@@ -118,6 +118,13 @@ handoff-check-equivalence: $(HANDOFF_NETLIST)
 
 handoff-check-lef: $(HANDOFF_LEF)
 	@$(call handoff_report,lef,python3 scripts/handoff/check_lef.py $(CHECK_HANDOFF_LEF) $(HANDOFF_DEF))
+
+# Chip integration takes a new release's LEF as a drop-in, so its pins must be those of release 1.1,
+# whose pins are kept in doc/results.
+HANDOFF_PIN_REFERENCE ?= doc/results/tiree_frc_1.1_pins.lef
+
+handoff-check-pins: $(HANDOFF_LEF)
+	@$(call handoff_report,pins,python3 scripts/handoff/compare_lef_pins.py $(HANDOFF_PIN_REFERENCE) $(CHECK_HANDOFF_LEF))
 
 # The three files must come from one extraction of the final layout and cover every net of it.
 handoff-check-spef: $(HANDOFF_SPEFS) $(HANDOFF_NETLIST)

@@ -60,6 +60,8 @@ if {$estimated} {
 # Only drivers without loads may lack parasitics.
 sta::with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 if {$estimated} {
+  # Placement estimates annotate nothing, so the count is not taken.
+  say "parasitics: placement estimates, the count of unannotated drivers is not taken"
   set text "Found 0 unannotated drivers"
 }
 if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
@@ -135,6 +137,7 @@ say "Late arrival from the clock's own pin (the clk_fast pin for clk_half and cl
 say "spread of arrivals over the domain's register and macro clock pins."
 say ""
 say [format "%-9s %6s %6s %8s %8s %8s %7s %7s %7s  %s" domain regs macros min mean max target skew limit result]
+set over {}
 foreach domain $domains {
   if {![dict exists $sinks $domain]} {
     fail "$domain: no register or macro clock pins"
@@ -164,19 +167,26 @@ foreach domain $domains {
   if {$corner eq "ss" && [dict exists $insertion_limit $domain]} {
     set target [dict get $insertion_limit $domain]
     if {$high > $target} {
-      set result FAIL
-      lappend ::failures "$domain insertion"
+      set result [expr {$estimated ? "over" : "FAIL"}]
+      lappend over "$domain insertion"
     }
   }
   if {$skew > $skew_limit} {
-    set result FAIL
-    lappend ::failures "$domain skew"
+    set result [expr {$estimated ? "over" : "FAIL"}]
+    lappend over "$domain skew"
   }
   say [format "%-9s %6d %6d %8.1f %8.1f %8.1f %7s %7.1f %7d  %s" $domain $registers $macros $low $mean $high \
     $target $skew $skew_limit $result]
 }
 if {$corner ne "ss"} {
   say "Insertion targets hold at SS only, so the figures above are not judged against them."
+}
+# The limits hold on the routed layout. On placement estimates, which ran 12 to 35 ps over the
+# routed figures in the runs so far, a figure over its limit is reported and judged after routing.
+if {$estimated && [llength $over] > 0} {
+  say "On placement estimates, over the limit: [join $over {, }] (judged again on the routed layout)"
+} else {
+  lappend failures {*}$over
 }
 say [format "Divider flops (not sinks): %s" [join [lmap {name arrival} $dividers {format "%s %.1f ps" $name $arrival}] ", "]]
 
@@ -225,8 +235,10 @@ foreach pair $divided_pairs {
   }
   set result pass
   if {max(abs($lowest), abs($highest)) > $skew_limit} {
-    set result FAIL
-    lappend ::failures "$launch to $capture skew"
+    set result [expr {$estimated ? "over" : "FAIL"}]
+    if {!$estimated} {
+      lappend ::failures "$launch to $capture skew"
+    }
   }
   say [format "%-9s %-9s %9d %7d %8.1f %8.1f %7d  %s" $launch $capture $endpoints $pairs $lowest $highest \
     $skew_limit $result]
