@@ -88,8 +88,8 @@ reason = "the injection bits are held while the injection request is up, and tak
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_bridge.status_data"]
-to = ["u_reg_ring.status_shadow"]
-reason = "the status snapshot is held while the status request is up, and copied once the synchronized request is seen"
+to = ["u_reg_ring.status_shadow", "u_reg_ring.underrun_seen", "u_reg_ring.uncorrectable_seen"]
+reason = "the status snapshot is held while the status request is up, and copied, or compared with the previous copy for the event flags, once the synchronized request is seen"
 
 [[crossing]]
 scheme = "qualified"
@@ -119,3 +119,10 @@ reason = "tile strap, static after power-up (specification, Ports)"
 top = "decoder_wait_tb"
 files = ["tests/decoder/decoder_wait_tb.sv"]
 plusargs = ["+test=heavy", "+test=late"]
+
+# completion wait for this column's last chunk sent after LAST_COLUMN's (outside the interface), row fetch
+# latency against panel phase, and writes of buffer B landing in the cycle after its reads while it is shown
+[[extra_bench]]
+top = "control_timing_tb"
+files = ["tests/control/control_timing_tb.sv"]
+plusargs = ["+test=completion", "+test=fetch", "+test=collision"]
