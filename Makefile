@@ -193,6 +193,9 @@ early: $(FLOW_DIR)/4_place.def
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 SIGNOFF_OUT  := $(BUILD)/signoff/$(TOP)
+# The gating check simulates the routed netlist cell by cell, about 28 s of wall time per us of the
+# workload, so sign-off runs its first 20 us (all three kinds of macro access). Empty runs it whole.
+SIGNOFF_GATING_US ?= 20
 
 signoff: $(FLOW_DIR)/9_final.gds $(FLOW_DIR)/9_final.v
 	rc=0; \
@@ -201,6 +204,7 @@ signoff: $(FLOW_DIR)/9_final.gds $(FLOW_DIR)/9_final.v
 	$(MAKE) --no-print-directory sim-clocks sim-reset CHECK_NETLIST=$(FLOW_DIR)/9_final.v || rc=1; \
 	$(MAKE) --no-print-directory sim-scan SCAN_NETLIST=$(FLOW_DIR)/9_final.v || rc=1; \
 	$(MAKE) --no-print-directory sim-scan-exit SCAN_NETLIST=$(FLOW_DIR)/9_final.v || rc=1; \
+	$(MAKE) --no-print-directory sim-gating GATING_NETLIST=$(FLOW_DIR)/9_final.v GATING_STOP_US=$(SIGNOFF_GATING_US) || rc=1; \
 	python3 scripts/check_route.py $(FLOW_DIR)/9_final.log || rc=1; \
 	exit $$rc
 

@@ -94,10 +94,10 @@ Domain    Chains  Flops         Chain length
 clk_fast  2       1,037         518, 519
 clk_half  5       4,899         979 to 980
 clk_qtr   7       5,912         844 to 845
-ring_clk  2       1,037         518, 519
+ring_clk  2       1,040         520, 520
 ========= ======= ============= ============
 
-Release 1.1 adds three ring_clk flops, stitched into chain 14 by the ECO, which then holds 522 flops (1,040 on ring_clk). A full load still takes 980 scan_clk cycles. The chains invert (the scan flop has only an inverted output), and the final netlist's chain order is in ``build/flow/scan_chains.txt``. scan_in and scan_out are timed against scan_clk with half of the 10 ns period left to the chip and the tester on each side. scan_mode and scan_en are held constant in each timing mode and are not timed as signals, so the tester must change them only while scan_clk is stopped, at least one scan_clk period from its edges.
+The table is that of release 1.2 (run 18), whose ring_clk domain has the three flops of the status event flags. The chains invert (the scan flop has only an inverted output), and the final netlist's chain order is in ``build/flow/scan_chains.txt``. scan_in and scan_out are timed against scan_clk with half of the 10 ns period left to the chip and the tester on each side. scan_mode and scan_en are held constant in each timing mode and are not timed as signals, so the tester must change them only while scan_clk is stopped, at least one scan_clk period from its edges.
 
 Power feed
 ----------
@@ -106,10 +106,12 @@ The tile's grid has straps on M5 and M6 and a mesh on M7 to M9, with signals kep
 
 The keep-out at about (111, 297) um inside the tile is reserved for the thermal and process monitor. It has no cells, no rails and no routing on M1 to M4. The tile's signals and power cross it on M5 and above.
 
-Release 1.1
------------
+Releases 1.1 and 1.2
+--------------------
 
-Release 1.1 is release 1.0 with the status event flags (see the interface, Status flags) added by an ECO on the routed database. Nothing changes at the tile's boundary: the ports, pins, pin order, outline and the ring budgets are those of 1.0, and the LEF abstract carries the same pins (checked by ``make eco1-handoff``). ``make eco1 eco1-gds`` builds its layout in ``build/eco1/flow/`` from the layout of 1.0, and ``make eco1-handoff`` writes its views to ``build/eco1/handoff/`` with the checks below and the pin comparison.
+Release 1.1 is release 1.0 with the status event flags (see the interface, Status flags), added by an ECO on the routed database of 1.0. Release 1.2 has the function of 1.1 in its RTL and gates each SRAM macro clock pin by the macro's own accesses (specification, Macro clock gating). It is a new layout on the same floorplan. Nothing changes at the tile's boundary in either release: the ports, pins, pin order, outline and ring budgets are those of 1.0, and ``make handoff`` checks that the LEF's pins equal those of 1.1, which ``doc/results/tiree_frc_1.1_pins.lef`` keeps. Chip integration can take the views of 1.2 as a drop-in for those of 1.1.
+
+The clock gates sit inside the tile, so the timing model's arcs at the ports are those of a new layout, not of 1.1, and the port budgets are met again by sign-off. The tile draws less power on the workload (sign-off power, run 18), and the IR analysis feeds it as before.
 
 Hand-off views
 --------------

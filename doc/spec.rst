@@ -601,6 +601,7 @@ What is not verified
 * A gate held open changes no output, so no bench sees it. The gating rule is checked only by our own simulation of the routed netlist on the workload. A mutant of the sign-off command cannot hold a gate open by itself, because a gate's enable is the same net as its macro's enable pin.
 * The Murphi models run at their smallest size, and larger configurations are covered only by the testbench.
 * Mutants 13 (bit 7 of the decoder's cycle count held at 0) and 15 (history entry 20 written on every decoder clock) are caught only by the late run of the decoder wait bench, whose stimulus is outside the interface: this column's chunks for lines 2 to 7 arrive after those of LAST_COLUMN. No legal sequence reaches them. The frame store writes two rate buffer entries a cycle while the decoder reads one, so a line waits only on its own reads, for well under the 128 cycles that bit 7 needs, and a group coded from the history needs at most one word, so it never waits. The bench's heavy run shows such legal waits, with groups of up to 101 bits at qp 0, and checks the decoded pixels against the model. An extra bench does not count at a release, where the design's own bench scores 28 of 30.
+* An extra mutant draw (seed 2) leaves survivors that the benches do not catch. Three change no output under any input. The reset value of buffer control's sample_row_lines is never read, since the sample event's queue entry is written on the edge that loads it. A completion never shares a queue entry with a frame start or an own start, so ~step_ring held at 1 in step_complete never acts. Clearing buffer C's complete flag at every own frame start changes no row check, since a completed buffer's line count equals picture_height and the geometry cannot change after the first frame. commit_request_previous inverted takes every commit one clk_half cycle later, which the 4-cycle bound still allows, so no specified outcome tells it apart. A wrong value stored when lane 2's Cg reconstruction goes below zero needs a stream that the model's encoder did not produce in a short search, and no hand-made stream was written. The added bench of the top catches the draw's other two survivors (the completion wait and the fetch spacing), the completion wait only with chunks outside the interface.
 * The sign-off DRC judges a sample of the die's 10 um windows, weighted to the logic band. Three draws judged 462 of the 1,530 windows without a marker (run 15). The rest, mostly over the frame store macros, has not been run through the deck.
 * The minimum from the last fsync_line to fsync_frame (*Interface of tiree_frc*, Frame sync) is derived from the RTL. The bench runs the built decoder at three pixels per cycle, where the minimum is 0, so the case one cycle under it cannot be placed, and the violation is shown with fsync_frame 54 cycles ahead of the last fsync_line. The minimums at one and two pixels per cycle were simulated only outside the bench, and no run delays the last line's command by buffer control's 63-cycle wait for a frame completion, which the minimum allows for.
 

@@ -121,6 +121,7 @@ module reset_states_tb;
   );
 
   wire qtr_clock = `PROBE_QTR_CLOCK;
+  wire [27:0] macro_clocks = `PROBE_MACRO_CLOCKS;
 
   // RESULTS
   int failures = 0;
@@ -252,6 +253,7 @@ module reset_states_tb;
     records.push_back('{"reg_out_data", "reset data", 0, 0});
     records.push_back('{"ing_out_data", "pass-through", 0, 0});
     records.push_back('{"pix_out_data", "pass-through", 0, 0});
+    records.push_back('{"macro clocks", "gated clock", 0, 0});
 
     // Register ring reset first
     repeat (3) @(posedge ring_clk);
@@ -317,6 +319,7 @@ module reset_states_tb;
       record(12, reg_out_data, 1'b0);
       record(13, ing_out_data, ing_out_valid);
       record(14, pix_out_data, pix_out_valid);
+      record(15, macro_clocks, 1'b0);
     end
 
     // Status over the register ring
