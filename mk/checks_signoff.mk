@@ -6,7 +6,7 @@ FINAL_DB       ?= $(FLOW_DIR)/9_final.odb
 FINAL_SPEF     ?= $(FLOW_DIR)/9_final.spef
 REPORT_TIMEOUT ?= 1800
 
-.PHONY: report-clocks report-domains report-cells signoff-scripts report-clocks-trial report-macro-branches macro-branches
+.PHONY: report-clocks report-domains report-cells signoff-scripts report-clocks-trial report-macro-branches macro-branches report-macro-branches-final
 
 # Runs scripts/$(1).tcl once for each corner in $(2), each in a session of its own. A session
 # that ends without its verdict line gets a CHECK FAIL line and the end of its log.
@@ -65,6 +65,10 @@ report-macro-branches:
 
 macro-branches:
 	$(call run_report,macro_clock_trial,tt ff)
+
+# The same measures on the routed layout and its extraction
+report-macro-branches-final:
+	$(MAKE) --no-print-directory macro-branches
 
 # The floorplan check is run here without its make target, whose prerequisite would rebuild the
 # placed stage whenever a flow input has changed.

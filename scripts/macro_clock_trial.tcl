@@ -6,6 +6,9 @@ set hold_floor     0    ;# ps at FF, at every macro input
 
 set corner   [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "tt"}]
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$flow_dir/5_cts.odb"}]
+# CHECK_SPEF names the extraction of a routed database; "placement" or none takes estimates.
+set spef     [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "placement"}]
+set estimated [expr {$spef eq "placement"}]
 
 set report ""
 if {[info exists ::env(CHECK_REPORT)]} {
@@ -31,7 +34,7 @@ switch $corner {
   ff      { set libraries $::env(FAST_LIBS) }
   default { error "CHECK_CORNER is $corner, not tt or ff" }
 }
-foreach file [list $database {*}$libraries {*}$::env(MACRO_LIBS)] {
+foreach file [list $database {*}[expr {$estimated ? {} : [list $spef]}] {*}$libraries {*}$::env(MACRO_LIBS)] {
   if {![file exists $file]} {
     error "missing $file"
   }
@@ -40,11 +43,16 @@ foreach lib [concat $libraries $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
 read_db $database
+if {!$estimated} {
+  read_spef $spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $cts_wire_layer
-estimate_parasitics -placement
+if {$estimated} {
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $cts_wire_layer
+  estimate_parasitics -placement
+}
 
 # MACRO CLOCK PINS
 set macro_cells [get_cells -quiet -filter "ref_name == $frame_macro || ref_name == $small_macro"]
@@ -64,7 +72,7 @@ if {[llength $clock_pins] != 28} {
 }
 
 say ""
-say "Macro clock branches at [string toupper $corner], func mode, $database on placement estimates"
+say "Macro clock branches at [string toupper $corner], func mode, $database with [expr {$estimated ? "placement estimates" : $spef}]"
 if {$corner eq "tt"} {
   # Slew at each macro clock pin, and the gate and pin buffer ahead of it
   say [format "%-58s %-9s %8s %8s %7s  %s" pin clock "slew ps" "gate in" limit result]
