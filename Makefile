@@ -84,7 +84,7 @@ $(STAMPS)/$(1): FORCE | $(4)
 endef
 
 $(eval $(call stamp,synth,$(RTL_FILES) $(RTL_HEADERS) $(SDC_FUNC) $(SYNTH_SCRIPT),$(SYNTH_CMD) $(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE)))
-$(eval $(call stamp,floorplan,$(NETLIST) $(SDC_FUNC) flow/floorplan.tcl flow/macros.tcl,$(PNR_CMD) $(LEF_FILES),$(NETLIST),OUTLINE|KEEP-OUT|MACROS|PINS|ROUTING|POWER))
+$(eval $(call stamp,floorplan,$(NETLIST) $(SDC_FUNC) flow/floorplan.tcl flow/macros.tcl doc/results/tiree_frc_1.1_pins.lef,$(PNR_CMD) $(LEF_FILES),$(NETLIST),OUTLINE|KEEP-OUT|MACROS|PINS|ROUTING|POWER))
 $(eval $(call stamp,pdn,$(FLOW_DIR)/1_floorplan.odb flow/pdn.tcl,$(PNR_CMD),$(FLOW_DIR)/1_floorplan.odb,POWER))
 $(eval $(call stamp,scan_swap,$(FLOW_DIR)/2_pdn.odb flow/scan_swap.tcl,$(PNR_CMD),$(FLOW_DIR)/2_pdn.odb,SCAN))
 $(eval $(call stamp,place,$(FLOW_DIR)/3_scan_swap.odb $(SDC_FUNC) flow/place.tcl flow/scan_stitch.tcl,$(PNR_CMD),$(FLOW_DIR)/3_scan_swap.odb,ROUTING|PLACEMENT))

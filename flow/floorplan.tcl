@@ -124,6 +124,60 @@ foreach span $south_macro_spans {
 lappend excludes -exclude bottom:[lindex $clock_channel 1]-[lindex $clock_channel 2]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$excludes
 
+# FROZEN PINS
+# The pins and their order are frozen with the outline: the pin placer's choice follows the
+# netlist, so every pin is then put back on the layer and box of the reference abstract, and a pin
+# missing on either side stops the flow.
+set micron [$block getDbUnitsPerMicron]
+set reference [dict create]
+set name ""
+foreach line [split [read [open $pin_reference]] \n] {
+  set words [regsub -all {;} $line " "]
+  switch -- [lindex $words 0] {
+    PIN   { set name [lindex $words 1]; set layer "" }
+    USE   {
+      # Supply pins come with the grid.
+      if {[lindex $words 1] in {POWER GROUND}} {
+        set name ""
+      }
+    }
+    LAYER { set layer [lindex $words 1] }
+    RECT  {
+      if {$name eq ""} {
+        continue
+      }
+      if {$layer eq ""} {
+        error "frozen pins: RECT outside a pin's layer in $pin_reference"
+      }
+      dict lappend reference $name [list $layer {*}[lmap value [lrange $words 1 4] {expr {round($value * $micron)}}]]
+    }
+    END   { if {[lindex $words 1] eq $name} { set name "" } }
+  }
+}
+set tech [[ord::get_db] getTech]
+set frozen 0
+foreach bterm [$block getBTerms] {
+  set pin_name [$bterm getName]
+  if {![dict exists $reference $pin_name]} {
+    error "frozen pins: $pin_name has no box in $pin_reference"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  foreach shape [dict get $reference $pin_name] {
+    lassign $shape layer x0 y0 x1 y1
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+  }
+  $bpin setPlacementStatus PLACED
+  dict unset reference $pin_name
+  incr frozen
+}
+if {[dict size $reference] > 0} {
+  error "frozen pins: [dict keys $reference] of $pin_reference are no ports of the design"
+}
+puts "frozen pins: $frozen pins on the boxes of $pin_reference"
+
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $row_halo_x -halo_width_y $row_halo_y

@@ -77,6 +77,8 @@ set pin_layer_vertical   M5
 set west_ports  {ing_in_* pix_in_*}
 set east_ports  {ing_out_* pix_out_*}
 set clock_port  clk_fast
+# The boxes that the pins keep from release 1.1, so that its LEF's pins stay as they are
+set pin_reference doc/results/tiree_frc_1.1_pins.lef
 
 # ROUTING
 set signal_layers M2-M7
