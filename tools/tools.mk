@@ -15,7 +15,7 @@ PNR_VERSION    = $(PNR) -version
 CTS_TOOL_ARGS ?= -load_ratio 0.45
 # On the routed design, hold repair pads only the ends that miss, and keeps nothing in hand at the
 # others.
-ECO_HOLD_ARGS ?= -hold_missed_only -skip_size_down
+ECO_HOLD_ARGS ?= -hold_missed_only
 
 # SIMULATION
 SIM           ?= poppy
