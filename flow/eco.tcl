@@ -236,6 +236,25 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $port_buffers port buffers added"
 
+# PORT BUFFERS HELD
+# The port buffers carry the port budgets. The repairs below must not resize them: in run 18 a
+# hold repair turned rst_n's BUFx6f into a BUFx2 and cost that input 73 ps of setup.
+set held_ports {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_ports $inst
+    }
+  }
+}
+puts "eco: [llength $held_ports] port buffers held against resizing"
+
 # FUNCTIONAL MODE
 report_corner_slacks "routed"
 set setup_worst [worst_slack -max]
@@ -273,6 +292,10 @@ if {min([hold_slack fast], [hold_slack slow]) < $eco_hold_target} {
     incr repaired
   }
   repair_timing -hold -hold_margin $eco_hold_target {*}$::env(ECO_HOLD_ARGS)
+}
+
+foreach inst $held_ports {
+  $inst setDoNotTouch 0
 }
 
 if {!$repaired} {
