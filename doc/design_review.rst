@@ -127,5 +127,9 @@ Release 1.2 gates every macro clock pin (specification, Macro clock gating). The
      - The gating simulation, seen to fail on a netlist with one gate's enable tied high.
    * - G9. The gate and the pin buffer add 26 to 60 ps after the leaf level, not 25 (first placed trial). Feeding a gate that stands beside its pin one level higher hangs the long wire to the macro on the tree, and in one trial that pulled the clk_half register mean 34 ps later and its latest register to 495 ps at placement.
      - medium
-     - The gate stands beside the driver of its feed net and drives the wire to the macro itself, as an ICGx5, with the BUFx24 beside the pin. A raised gate moves with its feed, in the clock-tree stage and in the ECO. The gated nets of the farthest macros then reach up to 187 ps of slew at TT at the pin buffer's input, within the Liberty limit. The pins themselves see under 23 ps.
+     - The gate stands beside the driver of its feed net and drives the wire to the macro itself, as an ICGx5, with the BUFx24 beside the pin. A raised gate moves with its feed, in the clock-tree stage and in the ECO. The gated nets of the farthest macros then reach 150 ps of slew at TT at the pin buffer's input on the routed layout (187 ps on placement estimates), within the Liberty limit. The pins themselves see under 22 ps.
      - Macro clock trial (TT pin slew, FF hold at the macro inputs) and the clock report on the routed layout.
+   * - G10. The plan kept the pins and pin order of 1.1, but the flow's pin placer chooses positions from the netlist, so the first layout of 1.2 moved 295 of its 324 pins along their edges. A chip built for 1.1's LEF could not take it.
+     - high
+     - The floorplan puts every pin back on the layer and box of 1.1's abstract after the pin placer and stops on a pin missing on either side. The ECO holds the port buffers against resizing, since on the new placement its hold repair turned rst_n's port buffer from BUFx6f into BUFx2 and cost that input 73 ps of setup.
+     - The hand-off's pin check against 1.1's pins (324 of 324 equal on the layout with frozen pins, run 18).

@@ -490,6 +490,7 @@ Floorplan
 * Channels are routing only, under a hard placement blockage. The exception is the south channel that carries the clock trunk, which keeps its rows and taps for the trunk buffers. Read capture, hold buffers and decoding sit in the band at the channel mouths, which avoids short rows without taps.
 * In the band, from west to east: ingress stage 1, the tap, the packer and the clk_half hand-off next to the west pins, then the SEC-DED encoder, the write queue and buffer control in the middle, the rate buffer macro and the decoder in the centre and east, and the line buffer, pixel ring insertion and ingress stage 3 at the east pins. The read path runs along both band edges. Ingress stage 2 and the middle pixel ring stage sit near the centre. The register ring logic sits at the south edge of the band, over the channel that brings reg_* up.
 * Pins: the ring ports are on the west and east edges within the band height, and every other port is on the south edge at the feet of the south channels. Each ing_out_* and pix_out_* pin is at the same height as its ing_in_* or pix_in_* partner, so abutting tiles connect straight across. clk_fast is at the foot of the south channel nearest the centre. The root scan mux, the divider and the reset sequencer sit where that channel meets the band.
+* The pins and their order are frozen with the outline. From release 1.2 the floorplan puts each pin back on the box that it has in release 1.1's abstract after the pin placer, whose choice follows the netlist.
 * Ingress stage 1 stands in a placement region at the west edge, 30 um deep and level with the ring's pins, so that its flops stay within 40 um of their pins (Ingress path). Left to the placer they stood 105 to 122 um inside, and the hold buffers on the inputs then took their setup (run 18).
 * Signals are routed on M1 to M7.
 

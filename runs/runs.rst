@@ -20,6 +20,8 @@ Run                        Stage reached   WNS (ps)   TNS (ps)  Hold (ps) Overfl
 15 make signoff, DRC draws SIGNOFF PASS    +21.0 SO   0         +3.1 SO   0           0 (0)     10,103 cells
 16 release bars            SIGNOFF PASS    +21.0 SO   0         +3.1 SO   0           0 (0)     10,103 cells
 17 ECO 1, make signoff     SIGNOFF PASS    +21.8 SO   0         +3.9 SO   0           0 (0)     10,130 cells
+18 gated, first layout     part sign-off   -9.2 SO    -18.1 SO  +3.4 SO   0           0 (0)     n/a
+18 release 1.2             SIGNOFF PASS    +13.1 SO   0         +4.0 SO   0           0 (0)     10,003 cells
 ========================== =============== ========== ========= ========= =========== ========= ================
 
 WNS is the worst setup slack at SS over all clocks, and hold the worst at FF over both modes. SO marks a figure of the sign-off command; the rest come from the flow's own reports. DRC counts the router's markers on signal wires, with its markers on supply straps in brackets. Area is the standard cell area, or the utilization where no area was reported.
@@ -42,3 +44,4 @@ Each record below says what the run decided:
 * 15_signoff_and_drc_draws: make signoff on the trimmed layout, the worst paths per group, DRC on three draws and the hand-off views
 * 16_release_bars: the release run on the layout of run 15
 * 17_eco1: ECO 1 (the STATUS event flags) on the routed database of 1.0, make signoff on both releases, the ECO's release bars, DRC draws and hand-off views, and the rebuilds byte for byte
+* 18_release_1_2: release 1.2, a clock gate on every macro clock pin (power 108.1 to 56.5 mW), the macro clock branches, the ingress stage-1 region, make signoff, the release bars, DRC draws and hand-off views
