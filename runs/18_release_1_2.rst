@@ -72,7 +72,7 @@ Line buffer, read             109,222      43,920    43,920    40.21%
 All 28 pins                   5,788,741    135,902   135,902   2.35%
 ============================= ============ ========= ========= ======
 
-The synthesized netlist gave the same shares in 90 minutes, and the RTL in 9 seconds. ``make signoff`` runs the first 20 us on the final netlist and CI the first 10 us. The check was seen to fail (``make sim-gating-open``, 20 us each) on copies of the routed netlist with one gate's enable tied: frame store A slice 3 held open (14,483 gated edges without an access, that pin alone), the line buffer's read gate held open (5,793) and frame store A slice 5 held shut (75 accesses without an edge). ``make sim-gating-unknown`` ties one gate's enable to x, and the four-state reset check then fails on the macro clocks.
+The synthesized netlist gave the same shares in 90 minutes, and the RTL in 9 seconds. ``make signoff`` runs the first 20 us on the final netlist and CI the first 10 us, which hold accesses of the frame store and the line buffer but none of the rate buffer. The check was seen to fail (``make sim-gating-open``, 20 us each) on copies of the routed netlist with one gate's enable tied: frame store A slice 3 held open (14,483 gated edges without an access, that pin alone), the line buffer's read gate held open (5,793) and frame store A slice 5 held shut (75 accesses without an edge). ``make sim-gating-unknown`` ties one gate's enable to x, and the four-state reset check then fails on the macro clocks.
 
 Sign-off of the first layout
 ----------------------------
@@ -174,3 +174,36 @@ LEF pins against 1.1            295 differ                     equal (324 of 324
 =============================== ============================== ==============================
 
 clk_qtr keeps 3.6 ps of its 450 ps target on the routed layout, and functional setup at SS 0.4 ps in the flow's extraction. Both are thin. The hand-off on this layout passed every check but the Liberty model's: through the model, the bounded paths from tile_column[0], [2] and [3] come out 50.5 ps (SS) and 28.0 ps (TT) longer than flat, against a tolerance of 13.6 ps. On the first layout the largest difference was 10.8 ps. tile_column is a static strap bounded by set_max_delay, and the cause in the model writer has not been traced.
+
+Sign-off of the layout with frozen pins
+---------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`` started on a clean clone of commit ``c986197`` at 10:51 and rebuilt the layout above byte for byte. This record was committed while it ran. Its last checks (drc, goals, record and the clock and timing checks after slack) and our own scripts had not ended then, so its figures are not recorded and ``runs/signoff.csv`` keeps those of the first layout. The checks that had ended:
+
+======================== ======== ==========================================================================
+Check                    Result   Lines from the report
+======================== ======== ==========================================================================
+slack                    FAIL     35 of 36 items; setup/func/SS -1.7 ps, rst_n to
+                                  u_clock_reset.rst_fast$_DFF_P_/D, 1 of 27,208 endpoints
+power                    pass     56.51 mW on the workload (our sum of the command's instance report with
+                                  the fixed 37.0 mW of the macros)
+lock, design, size,      pass     as for the first layout; mutants all 30 of 30 and control 20 of 20,
+structure, bench, equiv, 
+coverage, crossings,     
+placement, mutants,      
+gatesim, lvs, grid,      
+macros, electrical,      
+parasitics, corners      
+======================== ======== ==========================================================================
+
+The miss is the path that the ECO's hold repairs pad for the shift mode, whose constraints the functional setup does not reach in the same session: the flow's own extraction left it at +0.4 ps, and sign-off's reads 2.1 ps less. It is listed in ``signoff/pending``. The next step is to give the rst_n input's shift-mode hold repair the functional setup it must keep, for example by repairing the shift mode first in a session of its own and the functional mode after it, and to run the release bars, DRC draws 2 and 3 and the hand-off again.
+
+What stays open
+---------------
+
+* Release 1.2 is not released: the layout with frozen pins misses setup at SS by 1.7 ps (above), the release bars have not run to the end on either layout, DRC draws 2 and 3 ran on the first layout only, and the hand-off's Liberty check fails on the frozen-pin layout for tile_column[0], [2] and [3] (not traced).
+* The margins of the frozen-pin layout are thin: clk_qtr insertion 446.4 of 450 ps after routing.
+* The gating check runs 20 us at sign-off and 10 us in CI, whose window holds no rate buffer access. The whole workload ran once, on the first layout's routed netlist.
+* The gated nets of the farthest macros reach 150 ps of slew at TT at their pin buffers.
+* Typical-only macro views: the power saving, the macro timing and the IR drop are estimates.
+* The items of the specification's "What is not verified".
