@@ -193,7 +193,8 @@ coverage, crossings,
 placement, mutants,      
 gatesim, lvs, grid,      
 macros, electrical,      
-parasitics, corners      
+parasitics, corners,     
+rtl, ir                  
 ======================== ======== ==========================================================================
 
 The miss is the path that the ECO's hold repairs pad for the shift mode, whose constraints the functional setup does not reach in the same session: the flow's own extraction left it at +0.4 ps, and sign-off's reads 2.1 ps less. It is listed in ``signoff/pending``. The next step is to give the rst_n input's shift-mode hold repair the functional setup it must keep, for example by repairing the shift mode first in a session of its own and the functional mode after it, and to run the release bars, DRC draws 2 and 3 and the hand-off again.
