@@ -92,7 +92,7 @@ $(eval $(call stamp,cts_trial,$(FLOW_DIR)/4_place.odb $(SDC_FUNC) flow/cts_trial
 $(eval $(call stamp,cts,$(FLOW_DIR)/4_place.odb $(SDC_FUNC) flow/cts.tcl flow/macro_clocks.tcl,$(PNR_CMD) $(FAST_LIBS) $(CTS_TOOL_ARGS),$(FLOW_DIR)/4_place.odb,ROUTING|CLOCK TREE TRIAL|CORNERS|CLOCK TREE))
 $(eval $(call stamp,route_global,$(FLOW_DIR)/5_cts.odb $(SDC_FUNC) $(SDC_SHIFT) flow/route_global.tcl,$(PNR_CMD) $(FAST_LIBS),$(FLOW_DIR)/5_cts.odb,ROUTING|SCAN|CLOCK TREE TRIAL|CORNERS|CLOCK TREE|GLOBAL ROUTE))
 $(eval $(call stamp,route_detail,$(FLOW_DIR)/6_grt.odb $(SDC_FUNC) flow/route_detail.tcl,$(PNR_CMD) $(FAST_LIBS),$(FLOW_DIR)/6_grt.odb,ROUTING|CLOCK TREE TRIAL|CORNERS|DETAILED ROUTE))
-$(eval $(call stamp,eco,$(FLOW_DIR)/7_drt.odb $(FLOW_DIR)/7_drt.spef $(SDC_FUNC) $(SDC_SHIFT) flow/eco.tcl,$(PNR_CMD) $(FAST_LIBS) $(ECO_HOLD_ARGS),$(FLOW_DIR)/7_drt.odb,ROUTING|CLOCK TREE TRIAL|CORNERS|CLOCK TREE|DETAILED ROUTE|ECO))
+$(eval $(call stamp,eco,$(FLOW_DIR)/7_drt.odb $(FLOW_DIR)/7_drt.spef $(SDC_FUNC) $(SDC_SHIFT) flow/eco.tcl,$(PNR_CMD) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS) $(ECO_HOLD_ARGS),$(FLOW_DIR)/7_drt.odb,ROUTING|CLOCK TREE TRIAL|CORNERS|CLOCK TREE|DETAILED ROUTE|ECO))
 $(eval $(call stamp,final,$(FLOW_DIR)/8_eco.odb $(SDC_FUNC) $(SDC_SHIFT) flow/finish.tcl,$(PNR_CMD) $(FAST_LIBS),$(FLOW_DIR)/8_eco.odb,ROUTING|POWER|CLOCK TREE TRIAL|CORNERS|DETAILED ROUTE|FINISH))
 $(eval $(call stamp,gds,$(FLOW_DIR)/9_final.def flow/gds.py $(CELL_GDS) $(KLAYOUT_TECH),$(KLAYOUT_CMD) $(LEF_FILES) $(GDS_ALLOW_EMPTY),$(FLOW_DIR)/9_final.odb))
 $(eval $(call stamp,picture,$(FLOW_DIR)/4_place.def flow/picture.tcl,$(VIEWER_CMD) $(LEF_FILES) resize 50% colors 32,$(FLOW_DIR)/4_place.odb))

@@ -255,6 +255,23 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: [llength $held_ports] port buffers held against resizing"
 
+# MODES
+# From here both modes are timed together, each in scenes of its own, so that every repair below
+# keeps the slack of the other mode in view. The clock trim above reads clock arrivals, which would
+# then be the latest of all scenes, so it comes first. In run 18 a shift-mode hold repair that saw
+# only its own constraints padded rst_n and took its functional setup, which sign-off then missed by
+# 1.7 ps at SS. The first mode that is named takes over the default one and its corners, slow and
+# fast, and drops its constraints, so the functional constraints are read again under their own
+# name. They are read after the parasitics, so that their port budgets count from the extracted
+# clock arrivals, as sign-off's do.
+read_sdc -mode func $::env(SDC_FUNC)
+set_mode shift
+read_spef -name routed $flow_dir/7_drt.spef
+define_scene shift_slow -mode shift -liberty [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] -spef routed
+define_scene shift_fast -mode shift -liberty [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] -spef routed
+read_sdc -mode shift $::env(SDC_SHIFT)
+set_mode func
+
 # FUNCTIONAL MODE
 report_corner_slacks "routed"
 set setup_worst [worst_slack -max]
@@ -281,18 +298,26 @@ if {$setup_worst < $eco_setup_target || $hold_worst < $eco_hold_target || $limit
 # SHIFT MODE
 # Shift mode feeds scan_clk to every tree, the divided ones straight from their muxes, so paths
 # between the clock domains can miss hold there alone. On placement estimates such misses look
-# several times larger than on the routed wires, so they are repaired here only. Only the ends
-# that miss are padded, since a hold buffer on an ingress input costs that path its functional
-# setup. The timer drops the functional constraints when it reads these.
-read_sdc -mode shift $::env(SDC_SHIFT)
-puts [format "eco: shift mode hold WNS %.1f ps at FF, %.1f ps at SS" [hold_slack fast] [hold_slack slow]]
-if {min([hold_slack fast], [hold_slack slow]) < $eco_hold_target} {
+# several times larger than on the routed wires, so they are repaired here only. The functional
+# scenes stay loaded, so that this repair keeps functional setup in hand. Its hold buffers are
+# SLVT: for each ps of hold at FF they cost the least setup at SS. At the ingress inputs, where
+# shift-mode hold and functional setup both bind, the smallest RVT buffer took more setup than
+# the margin left (run 18).
+set shift_hold [expr {min([hold_slack shift_fast], [hold_slack shift_slow])}]
+puts [format "eco: shift mode hold WNS %.1f ps at FF, %.1f ps at SS" [hold_slack shift_fast] [hold_slack shift_slow]]
+if {$shift_hold < $eco_hold_target} {
   if {!$repaired} {
     global_route -start_incremental
     incr repaired
   }
-  repair_timing -hold -hold_margin $eco_hold_target {*}$::env(ECO_HOLD_ARGS)
+  set slower_buffers [get_lib_cells $eco_shift_hold_dont_use]
+  set_dont_use $slower_buffers
+  repair_timing -hold -hold_margin $eco_hold_target -setup_margin $eco_shift_hold_setup_margin {*}$::env(ECO_HOLD_ARGS)
+  unset_dont_use $slower_buffers
+  set_dont_use $::env(DONT_USE)
 }
+puts [format "eco: after the repairs, functional setup WNS %.1f ps at SS, hold WNS %.1f ps at FF; shift mode hold WNS %.1f ps at FF, %.1f ps at SS" \
+  [worst_slack -max] [hold_slack fast] [hold_slack shift_fast] [hold_slack shift_slow]]
 
 foreach inst $held_ports {
   $inst setDoNotTouch 0
@@ -355,6 +380,7 @@ report_violations "eco" $flow_dir/8_eco_violations.rpt
 save_stage 8_eco
 
 # TIMING ON EXTRACTED WIRES
-# The shift mode is still loaded. The final stage reports both modes.
 read_extracted 8_eco
-report_corner_slacks "eco shift"
+read_spef -name routed $flow_dir/8_eco.spef
+report_corner_slacks "eco"
+puts [format "eco: shift mode hold WNS %.1f ps at FF, %.1f ps at SS" [hold_slack shift_fast] [hold_slack shift_slow]]

@@ -446,6 +446,11 @@ set eco_hold_target  8
 # Functional hold repair keeps this much setup in hand, since the routed wires of its buffers on
 # the ingress inputs cost some 10 ps more than their estimate.
 set eco_hold_setup_margin 25
+# Shift-mode hold repair keeps this much functional setup in hand, with hold buffers other than
+# these. On the frozen-pin layout of run 18 a margin of 15 ps left the ingress inputs at 2.7 ps of
+# shift-mode hold at FF; 12 ps gave 7.3 ps there and 12.0 ps of clk_fast setup at SS.
+set eco_shift_hold_setup_margin 12
+set eco_shift_hold_dont_use {*/BUF*_ASAP7_75t_R */BUF*_ASAP7_75t_L}
 # The buffer that a port gets where it meets logic
 set eco_port_buffer BUFx2_ASAP7_75t_R
 
