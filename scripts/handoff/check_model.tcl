@@ -14,8 +14,21 @@ proc clock_name {clock} {
 
 # Worst path of one kind through a port, as {launch capture slack_ps offset_ps}, or {} where none
 # is timed. A bound without clock latency has no clock at the port, and the model can only count
-# it from its clock pin. The offset is then the clock latency at the register on the inner end
-# (early at a capture, late at a launch), which the model adds.
+# it from its clock pin, at each register on the inner end with that register's clock latency
+# (early at a capture, late at a launch). Timed against the flat worst path's clock, its slack is
+# then the least, over that clock's registers, of the flat slack with that latency added, which
+# need not be at the flat timer's worst register:
+# in release 1.2, tile_column reaches registers whose early latencies at SS differ by 50 ps. The
+# offset is that least slack less the flat worst.
+proc clock_pin_of {pin} {
+  set register [get_cells -of_objects $pin]
+  set clock_pin [get_pins -of_objects $register -filter "is_register_clock==1"]
+  if {[llength $clock_pin] != 1} {
+    error "[get_full_name $register] has [llength $clock_pin] register clock pins"
+  }
+  return $clock_pin
+}
+
 proc worst_path {args} {
   set paths [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1 -unique_paths_to_endpoint]
   set worst ""
@@ -35,14 +48,29 @@ proc worst_path {args} {
   set capture [clock_name [get_property $worst endpoint_clock]]
   set offset 0.0
   if {$::with_offsets && $launch eq "-" && $capture ne "-"} {
-    set offset [get_property [[$worst target_clk_path] pin] arrival_min_rise]
-  } elseif {$::with_offsets && $capture eq "-" && $launch ne "-"} {
-    set register [get_cells -of_objects [$worst startpoint]]
-    set clock_pin [get_pins -of_objects $register -filter "is_register_clock==1"]
-    if {[llength $clock_pin] != 1} {
-      error "[get_full_name $register] has [llength $clock_pin] register clock pins"
+    set least ""
+    foreach path [find_timing_paths {*}$args -group_path_count 1000000 -endpoint_path_count 1] {
+      if {[clock_name [get_property $path endpoint_clock]] ne $capture} {
+        continue
+      }
+      set counted [expr {[$path slack] + [get_property [[$path target_clk_path] pin] arrival_min_rise] * 1e-12}]
+      if {$least eq "" || $counted < $least} {
+        set least $counted
+      }
     }
-    set offset [expr {-[get_property $clock_pin arrival_max_rise]}]
+    set offset [expr {($least - $slack) * 1e12}]
+  } elseif {$::with_offsets && $capture eq "-" && $launch ne "-"} {
+    set least ""
+    foreach path [find_timing_paths {*}$args -group_path_count 1000000 -endpoint_path_count 1000000 -unique_paths_to_endpoint] {
+      if {[clock_name [get_property $path startpoint_clock]] ne $launch} {
+        continue
+      }
+      set counted [expr {[$path slack] - [get_property [clock_pin_of [$path startpoint]] arrival_max_rise] * 1e-12}]
+      if {$least eq "" || $counted < $least} {
+        set least $counted
+      }
+    }
+    set offset [expr {($least - $slack) * 1e12}]
   }
   return [list $launch $capture [format %.3f [expr {$slack * 1e12}]] [format %.3f $offset]]
 }
