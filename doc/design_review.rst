@@ -133,3 +133,11 @@ Release 1.2 gates every macro clock pin (specification, Macro clock gating). The
      - high
      - The floorplan puts every pin back on the layer and box of 1.1's abstract after the pin placer and stops on a pin missing on either side. The ECO holds the port buffers against resizing, since on the new placement its hold repair turned rst_n's port buffer from BUFx6f into BUFx2 and cost that input 73 ps of setup.
      - The hand-off's pin check against 1.1's pins (324 of 324 equal on the layout with frozen pins, run 18).
+   * - G11. On the layout with frozen pins, sign-off missed setup at SS by 1.7 ps on rst_n to u_clock_reset.rst_fast. The ECO repaired shift-mode hold in a timing session that had dropped the functional constraints. In shift mode the capture flop's scan_clk arrives 47 ps after the mean arrival that the input delays count from (FF), so the repair put two hold buffers on that input, which took 66 ps of its functional setup (36.0 and 30.1 ps in sign-off's report).
+     - high
+     - The ECO times both modes together, each in scenes of its own, so that every hold repair keeps functional setup in hand (12 ps in the shift-mode repair). The shift-mode repair's hold buffers are SLVT, which buy hold at FF for the least setup at SS: at the ingress inputs, where shift-mode hold and functional setup both bind, no RVT buffer fitted in the margin.
+     - Sign-off's slack check in both modes at every corner (run 18, layout of commit ``74ca3a5``).
+   * - G12. The hand-off's Liberty check failed on the frozen-pin layout: through the model, tile_column[0], [2] and [3] came out 50.5 ps (SS) longer than flat, against 13.6 ps. The model counts such a bound (set_max_delay -ignore_clock_latency) from its clock pin at every capturing register, each with its own clock latency, while the check took the latency of the flat timer's worst register alone. In 1.2 tile_column reaches clk_qtr registers whose early latencies differ by 50 ps.
+     - low
+     - The check expects the least, over the capturing clock's registers, of the flat slack with each register's latency added.
+     - The check on the frozen-pin layout: SS and TT agree within 0.7 ps; seen to fail with 20 ps added to tile_column[3]'s slack through the model.

@@ -56,23 +56,23 @@ The divided-clock and reset simulation of the next section also passed on the EC
 Release 1.2
 ~~~~~~~~~~~
 
-Release 1.2 is a new layout (macro clock gates, run 18). The same script on its first layout, from the clean checkout of commit ``cd74fca`` that ``make signoff`` judged (that layout's pins were later frozen on 1.1's, which changed the layout, see run 18):
+Release 1.2 is a new layout (macro clock gates, run 18). The same script on its release layout, from the clean checkout of commit ``74ca3a5`` that ``make signoff`` judged (the layout of release 1.2, commit ``674a808``):
 
 ========= ========= ========= ========= ========= ========= ========= ========= =========
 Launch    Capture   Endpoints Pairs     Setup SS  Hold FF   Hold SS   Skew min  Skew max
 ========= ========= ========= ========= ========= ========= ========= ========= =========
-clk_fast  clk_fast  2,082     12,116    +13.9     +9.5      +29.9     -9.0      +8.5
-clk_fast  clk_half  357       805       +122.7    +27.0     +91.2     +41.3     +50.6
-clk_fast  clk_qtr   1         5         +316.7    +36.8     +97.4     +72.6     +72.9
-clk_half  clk_fast  142       372       +168.0    +52.1     +122.7    -46.3     -41.6
-clk_half  clk_half  11,137    159,903   +184.4    +9.1      +31.0     -29.0     +26.3
-clk_half  clk_qtr   455       634       +484.1    +25.0     +81.1     +19.7     +32.9
-clk_qtr   clk_fast  2         2         +362.9    +61.5     +135.9    -73.4     -72.4
-clk_qtr   clk_half  94        838       +450.6    +28.1     +73.4     -32.8     -18.8
-clk_qtr   clk_qtr   11,527    677,347   +263.3    +8.3      +28.1     -17.2     +16.5
+clk_fast  clk_fast  2,082     12,116    +10.7     +9.3      +29.7     -10.3     +6.9
+clk_fast  clk_half  357       805       +101.6    +30.4     +90.4     +42.2     +56.4
+clk_fast  clk_qtr   1         5         +236.3    +49.3     +133.7    +73.2     +75.6
+clk_half  clk_fast  142       372       +149.3    +52.4     +116.0    -50.3     -44.2
+clk_half  clk_half  11,137    159,903   +163.1    +9.0      +27.8     -28.1     +26.7
+clk_half  clk_qtr   455       634       +406.9    +31.3     +101.2    +6.5      +36.9
+clk_qtr   clk_fast  2         2         +333.0    +61.1     +126.5    -79.4     -75.2
+clk_qtr   clk_half  94        838       +513.9    +28.8     +64.8     -33.2     -14.7
+clk_qtr   clk_qtr   11,527    677,347   +159.6    +9.4      +31.8     -29.7     +29.9
 ========= ========= ========= ========= ========= ========= ========= ========= =========
 
-The clk_half pairs now include the 24 frame store gates and the rate buffer's write gate, whose enables are timed by the gates' setup checks at their earlier clock. The worst gate enable has +401.9 ps of setup at SS (frame store buffer A, slice 0), and every gate enable has at least +401.9 ps. clk_fast to clk_half setup fell from +241.7 to +122.7 ps and within clk_half from +286.6 to +184.4 ps, on paths that the new placement laid out afresh. Both worst paths end at registers, not at a gate (the packer's word toggle into the SEC-DED encoder's input, and buffer control's multiplier into its accept flag). The divided clocks and the reset sequence passed the simulation of the next section on the routed netlist of 1.2 too (``make signoff``, five seeds).
+The clk_half pairs now include the 24 frame store gates and the rate buffer's write gate, whose enables are timed by the gates' setup checks at their earlier clock. The worst gate enable has +388.1 ps of setup at SS (frame store buffer A, slice 0; +401.9 ps on the first layout). clk_fast to clk_half setup is +101.6 ps against +241.7 ps in 1.0, and within clk_half +163.1 ps against +286.6 ps, on paths that the new placement laid out afresh. Both worst paths end at registers, not at a gate (the packer's word toggle into the SEC-DED encoder's input, and buffer control's multiplier into its accept flag). The worst clk_fast setup of this table, +10.7 ps, is an ingress input in the flow's extraction; sign-off's worst is rst_n at +5.0 ps. The divided clocks and the reset sequence passed the simulation of the next section on the routed netlist of 1.2 too (``make signoff``, five seeds).
 
 Divided clocks
 --------------
