@@ -111,22 +111,22 @@ The command's clock slew item covers register clock pins only, so the macro cloc
 Power by part
 -------------
 
-Sign-off figures of the workload at TT, 1.1 from a sign-off run of its layout on 26 December 2026 that stopped after power (108.09 mW, the figure of run 17), 1.2 from this run. The groups by macro type come from ``scripts/power_parts.py`` on the command's ``power/instances.tsv`` and hold Liberty power only. The command's macro figure also adds the configuration's fixed 37.0 mW (24 x 1.5 + 2 x 0.5).
+Sign-off figures of the workload at TT, 1.1 from a sign-off run of its layout on 26 December 2026 that stopped after power (108.09 mW, the figure of run 17), 1.2 from the sign-off runs of its first layout and of the release layout (commit ``74ca3a5``, below). The groups by macro type come from ``scripts/power_parts.py`` on the command's ``power/instances.tsv`` and hold Liberty power only. The command's macro figure also adds the configuration's fixed 37.0 mW (24 x 1.5 + 2 x 0.5).
 
-================================== ============ ============
-Part, mW                           1.1          1.2
-================================== ============ ============
-Total                              108.09       56.47
-Macros (command's figure)          92.76        41.59
-Frame store macros, internal       47.457       0.300
-Register file macros, internal     4.944        0.935
-Macro leakage                      3.352        3.352
-Clock                              6.01         5.45
-Sequential                         8.15         8.16
-Combinational                      1.18         1.26
-Leakage, all cells                 3.46         3.46
-The 34 clock gates                 0.004        0.022
-================================== ============ ============
+================================== ============ ============ ============
+Part, mW                           1.1          1.2, first   1.2, release
+================================== ============ ============ ============
+Total                              108.09       56.47        56.52
+Macros (command's figure)          92.76        41.59        41.59
+Frame store macros, internal       47.457       0.300        0.300
+Register file macros, internal     4.944        0.935        0.935
+Macro leakage                      3.352        3.352        3.352
+Clock                              6.01         5.45         5.48
+Sequential                         8.15         8.16         8.16
+Combinational                      1.18         1.26         1.29
+Leakage, all cells                 3.46         3.46         3.46
+The 34 clock gates                 0.004        0.022        0.023
+================================== ============ ============ ============
 
 The frame store macros' clock pins now run on 1.87% of the edges of buffer A's eight macros and never on the other sixteen, the rate buffer's on 3.76% and 6.56% and the line buffer's on about 40% (Gating check), which matches the specification's estimate of 56.9 mW. These figures rest on typical-only views that charge the same clock pin energy on every edge, so the saving is an estimate of the real memories. The clock figure fell by 0.56 mW, since the 28 pin buffers now see only gated edges while the gates' clock inputs see every edge.
 
@@ -173,7 +173,7 @@ Trial, clk_qtr on estimates     440.2 to 450.9                 436.6 to 458.1
 LEF pins against 1.1            295 differ                     equal (324 of 324)
 =============================== ============================== ==============================
 
-clk_qtr keeps 3.6 ps of its 450 ps target on the routed layout, and functional setup at SS 0.4 ps in the flow's extraction. Both are thin. The hand-off on this layout passed every check but the Liberty model's: through the model, the bounded paths from tile_column[0], [2] and [3] come out 50.5 ps (SS) and 28.0 ps (TT) longer than flat, against a tolerance of 13.6 ps. On the first layout the largest difference was 10.8 ps. tile_column is a static strap bounded by set_max_delay, and the cause in the model writer has not been traced.
+clk_qtr keeps 3.6 ps of its 450 ps target on the routed layout, and functional setup at SS 0.4 ps in the flow's extraction. Both are thin. The hand-off on this layout passed every check but the Liberty model's: through the model, the bounded paths from tile_column[0], [2] and [3] come out 50.5 ps (SS) and 28.0 ps (TT) longer than flat, against a tolerance of 13.6 ps. On the first layout the largest difference was 10.8 ps. tile_column is a static strap bounded by set_max_delay. The cause lay in the check, not in the model (Release 1.2: hand-off, below).
 
 Sign-off of the layout with frozen pins
 ---------------------------------------
@@ -197,14 +197,120 @@ parasitics, corners,
 rtl, ir                  
 ======================== ======== ==========================================================================
 
-The miss is the path that the ECO's hold repairs pad for the shift mode, whose constraints the functional setup does not reach in the same session: the flow's own extraction left it at +0.4 ps, and sign-off's reads 2.1 ps less. It is listed in ``signoff/pending``. The next step is to give the rst_n input's shift-mode hold repair the functional setup it must keep, for example by repairing the shift mode first in a session of its own and the functional mode after it, and to run the release bars, DRC draws 2 and 3 and the hand-off again.
+The miss is the path that the ECO's hold repairs pad for the shift mode, whose constraints the functional setup does not reach in the same session: the flow's own extraction left it at +0.4 ps, and sign-off's reads 2.1 ps less. It was listed in ``signoff/pending`` until the layout of the next section.
+
+Both modes in the ECO
+---------------------
+
+The path in sign-off's report: rst_n, a hold buffer (BUFx2, 36.0 ps at SS), the port buffer (BUFx6f), an OAI21, two hold buffers (BUFx4, 48.7 ps; BUFx2, 30.1 ps) and the D pin of u_clock_reset.rst_fast. In shift mode at FF that flop's scan_clk arrives at 294.2 ps, 47.2 ps after the mean arrival that the input delays count from (247.0 ps), so without buffers the input misses hold there by about 30 ps. The BUFx4 was there before the ECO (an earlier stage's hold repair), and the two BUFx2 from the ECO's shift-mode repair, which ran in a session that had dropped the functional constraints and so spent 66 ps of the input's functional setup. The functional hold at FF needs about 19 ps of that padding, and functional setup at SS leaves about 113 ps for it.
+
+The ECO now times both modes together (``flow/eco.tcl``, MODES): the functional constraints are read again under the mode name func after the parasitics, which keeps the corners slow and fast as their scenes, and the shift constraints get scenes shift_slow and shift_fast on the same extraction. Every repair then sees all four scenes, so a hold repair keeps the setup slack of the other mode in hand. Trials on the routed database of this layout (stage 7, before the ECO), each a hold repair with all four scenes loaded:
+
+=============================================== ================= ================= ===============
+Shift-mode hold repair                          Shift hold, FF    Func setup, SS    Hold buffers
+=============================================== ================= ================= ===============
+RVT buffers, setup margin 25 ps                 +1.9              +12.7             418
+RVT buffers barred, setup margin 12 ps          +3.5              +12.5             503
+RVT and LVT buffers barred, setup margin 12 ps  +8.2              +12.7             537
+=============================================== ================= ================= ===============
+
+The ends left short are the ingress inputs into stage 1 (shift-mode hold +1.9 to +5.6 ps with 31 to 46 ps of functional setup): the smallest RVT buffer costs about 36 ps at SS for some 15 ps at FF, and an SLVT one costs the least setup for each ps of hold. The ECO therefore keeps its functional repairs as they were, and its shift-mode hold repair uses SLVT buffers with a setup margin of 12 ps (``eco_shift_hold_setup_margin``, ``eco_shift_hold_dont_use``). In the full ECO a margin of 15 ps left shift-mode hold at +2.7 ps and 12 ps gave +7.3 ps with clk_fast setup at +12.0 ps (flow extraction).
+
+Two more findings from these runs. With the shift scenes loaded, a pin's clock arrival as the timer reports it is the latest over all scenes, which put 1,198 lines of late register clock pins in the ECO's trim report (14 without them), so the scenes are set up after the clock trim. And reading the functional constraints after the parasitics moves the port budgets by 1 to 2 ps (clk_fast setup +11.0 to +12.7 ps before any repair), since they count from extracted clock arrivals, as sign-off's do.
+
+In the ECO of this layout the functional hold repair added 438 buffers, which also cover most shift-mode ends, and the shift-mode repair 34 SLVT buffers. The flow's final report: clk_fast setup +10.2 ps at SS, hold +9.0 ps at FF in the functional mode and +6.4 ps in shift mode. On rst_n to u_clock_reset.rst_fast sign-off reads three hold buffers, an RVT BUFx2 and an SLVT BUFx4 ahead of the OAI21 and the RVT BUFx4 after it (48.3, 25.5 and 46.0 ps at SS), and +5.0 ps of setup.
+
+Release 1.2: sign-off
+---------------------
+
+``make signoff PNR_THREADS=8 SYNTH_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` ran on a clean clone of commit ``74ca3a5`` (env -i, an empty HOME) from 12:41 on 26 December 2026 and took 101 minutes, command and our scripts together, beside the release run below. The clone rebuilt synthesis and the flow through GDS: final DEF SHA-256 ``0abff3108f5a...``, stream ``abfb4582b90c...``, the same bytes as the working tree's build. The command's last line::
+
+   SIGNOFF PASS tiree_frc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+======================== ======== ==========================================================================
+Check                    Result   Lines from the report
+======================== ======== ==========================================================================
+slack                    pass     36 of 36; worst setup func SS +5.0 ps (rst_n to u_clock_reset.rst_fast),
+                                  then the ingress inputs from +10.7 ps
+power                    pass     56.52 mW on the run test=workload, mode func, corner TT
+ir                       pass     VDD 0.96943 % (6.79 mV at input10725), VSS 0.65343 % (4.57 mV)
+clocks                   pass     16 of 16; clock pin slew 25.377 ps at TT (at most 60); port skew at
+                                  most 4.8 ps on clk_fast at SS (at most 34.0)
+electrical               pass     13 of 13; 0 ports meet logic with no buffer or pad between
+mutants                  pass     all 30 of 30 (27 by the own bench), control 20 of 20
+coverage                 pass     lines 98.788 %, branches 96.671 %
+drc                      pass     3 of 3; 306 of 1,530 windows, 0 judged markers
+lock, size, design,      pass     every item
+structure, bench, equiv,
+crossings, placement,
+gatesim, lvs, grid,
+macros, parasitics,
+corners, rtl,
+exceptions, constrained,
+sdc, routing, goals
+======================== ======== ==========================================================================
+
+Setup and hold by mode and corner, from the command's timing reports (ps):
+
+========= ============= ============= =============
+Mode      SS            TT            FF
+========= ============= ============= =============
+setup     func +5.0     func +77.0    func +117.7
+          shift +1598   shift +1945   shift +2140
+hold      func +27.2    func +16.1    func +6.8
+          shift +27.2   shift +16.1   shift +4.3
+========= ============= ============= =============
+
+Every script of ours passed in that run: insertion and skew per domain and between the divided domains, the domain pairs, the cells and the Vt shares, the floorplan and chain check (16 chains, 12,888 flops), the divided clocks and the four-state reset on the routed netlist, scan shift through all 16 chains (longest 980 flops, 1,060 scan_clk edges), scan exit (5 seeds), the gating check on the first 20 us of the workload (4,664 gated edges for 4,664 accesses on the 28 pins, no edge without an access, 523 s) and the route figures (0 router violations). From our reports on the final layout (ps at SS):
+
+=============== ========= ============== ========== ===========================================
+Domain          Registers Insertion      Skew       Notes
+=============== ========= ============== ========== ===========================================
+clk_fast        1,037     348.1 to 358.4 10.4       target 380
+clk_half        4,899     383.1 to 412.0 28.9       24 frame store and 1 rate buffer pin included
+clk_qtr         5,912     417.4 to 447.2 29.9       3 macro pins included; target 450
+ring_clk        1,042     323.5 to 333.0 9.5
+=============== ========= ============== ========== ===========================================
+
+Between the divided domains on shared paths: clk_half to clk_qtr +6.5 to +36.9 ps, clk_qtr to clk_half -33.2 to -14.7 ps (limit 60). The worst TT slew at the 28 macro clock pins is 21.6 ps (``make report-macro-branches-final``, limit 60), at the gate outputs that feed the pin buffers up to 149.2 ps, and the worst hold at a macro input at FF is +9.6 ps. The worst clock pin slew at TT per domain, a query of the flow's timer on the final database and its extraction: clk_fast 22.8 ps (divider flop), clk_half 21.6 ps (a frame store macro pin), clk_qtr 21.9 ps, ring_clk 20.1 ps; sign-off's worst over all clock pins is 25.377 ps (the same divider flop, its own extraction). The gate enables' worst setup slack at SS is +388.1 ps (frame store buffer A, slice 0), a query of the flow's timer on the final database and its extraction. SLVT cells are 5.88% of 64,448, utilization 61.97%, and ``runs/signoff.csv`` holds the figures that this run recorded.
+
+clk_qtr keeps 2.8 ps of its 450 ps insertion target, and functional setup at SS 5.0 ps. Both are thin, and both pass.
+
+Release 1.2: release bars
+-------------------------
+
+``signoff run signoff/tiree_frc.toml --release -j 7 --out build/signoff/release`` ran on a second clean checkout, of commit ``674a808`` (which changes only the hand-off's Liberty check after ``74ca3a5``), given the final layout that the sign-off clone had built: its build folder was that clone's, and the run started once the clone's flow had written the stream. It ran beside the sign-off run, took 93 minutes, and nothing was changed for it. A release applies the bars with nothing open (``signoff/pending`` is empty), counts only the design's own bench toward coverage and mutants, and compares the figures with ``runs/signoff.csv``, which then held the first layout's. The command's last line::
+
+   SIGNOFF PASS tiree_frc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of the sign-off run. By the design's own bench alone, mutants are 27 of 30 (90%, at least 85) with survivors 5 (a frame store gate's clock inverted, caught by the added bench of ``tests/control``), 13 and 15 (caught only by a run outside the interface, as in 1.0), and control 20 of 20; coverage is 98.788% of lines and 96.671% of branches.
+
+Release 1.2: DRC draws
+----------------------
+
+Besides the default draw of the sign-off run, ``signoff run signoff/tiree_frc.toml --only drc --seed N -j 4`` ran for seeds 2 and 3 (own ``--out``) on the release stream (SHA-256 ``abfb4582b90c...``), from the release checkout, in 75 minutes each side by side. All three draws pass with no judged marker, and together they judged 465 distinct windows of 1,530 (``scripts/drc_windows.py``):
+
+.. code-block:: text
+
+   sign-off (seed 1): drc pass, 306 windows, 306 not judged by an earlier run, 0 judged markers, 214374 stock markers not judged
+   seed 2:            drc pass, 306 windows, 101 not judged by an earlier run, 0 judged markers, 211028 stock markers not judged
+   seed 3:            drc pass, 306 windows, 58 not judged by an earlier run, 0 judged markers, 214133 stock markers not judged
+   distinct windows judged: 465
+
+The release run's own draw judged the same 306 windows as the sign-off run's, with no judged marker (the same script: 0 windows not judged by an earlier run).
+
+Release 1.2: hand-off
+---------------------
+
+``make handoff PNR_THREADS=8`` ran in the working tree at commit ``674a808`` on the same final layout (the DEF and stream above, byte for byte) and built every view: stream, netlists, abstract, SPEF and Liberty models for SS, TT and FF, and the SDC of both modes. Every check passed (``handoff: CHECK PASS``): the stream, the netlists, their equivalence (EQUIVALENT), the abstract (324 pins match the DEF), the pins against 1.1 (324 of 324 equal), the Liberty models (largest difference 0.69 ps at SS, 0.67 ps at TT, 0.65 ps at FF), the SPEF and both SDC files.
+
+The Liberty check had failed on the frozen-pin layout for tile_column[0], [2] and [3]. The model counts a bound without clock latency (set_max_delay -ignore_clock_latency) from its clock pin at each capturing register, with that register's own clock latency, while the check added the latency of the flat timer's worst register alone; tile_column reaches clk_qtr registers whose early latencies at SS differ by 50 ps. The check now expects the least, over the capturing clock's registers, of the flat slack with each register's latency added (``scripts/handoff/check_model.tcl``). On the frozen-pin layout's views it then agreed within 0.7 ps at SS and TT, and with 20 ps added to tile_column[3]'s slack through the model it failed (``FAIL tile_column[3] max ... CHECK FAIL (SS: largest difference 19.99 ps ...)``).
 
 What stays open
 ---------------
 
-* Release 1.2 is not released: the layout with frozen pins misses setup at SS by 1.7 ps (above), the release bars have not run to the end on either layout, DRC draws 2 and 3 ran on the first layout only, and the hand-off's Liberty check fails on the frozen-pin layout for tile_column[0], [2] and [3] (not traced).
-* The margins of the frozen-pin layout are thin: clk_qtr insertion 446.4 of 450 ps after routing.
-* The gating check runs 20 us at sign-off and 10 us in CI, whose window holds no rate buffer access. The whole workload ran once, on the first layout's routed netlist.
-* The gated nets of the farthest macros reach 150 ps of slew at TT at their pin buffers.
+* The margins of the release layout are thin: clk_qtr insertion 447.2 of 450 ps after routing (our clock report), and functional setup at SS +5.0 ps on rst_n, whose shift-mode hold at FF binds the same path. Shift-mode hold at FF is +4.3 ps at sign-off.
+* The gating check runs 20 us at sign-off and 10 us in CI, whose window holds no rate buffer access. The whole workload ran once, on a routed netlist of an earlier layout of this run, not on the release layout.
+* The gated nets of the farthest macros reach 149 ps of slew at TT at their pin buffers (within the Liberty limit; the pins themselves see at most 21.6 ps).
 * Typical-only macro views: the power saving, the macro timing and the IR drop are estimates.
 * The items of the specification's "What is not verified".

@@ -44,4 +44,4 @@ Each record below says what the run decided:
 * 15_signoff_and_drc_draws: make signoff on the trimmed layout, the worst paths per group, DRC on three draws and the hand-off views
 * 16_release_bars: the release run on the layout of run 15
 * 17_eco1: ECO 1 (the STATUS event flags) on the routed database of 1.0, make signoff on both releases, the ECO's release bars, DRC draws and hand-off views, and the rebuilds byte for byte
-* 18_release_1_2: release 1.2, a clock gate on every macro clock pin (power 108.1 to 56.5 mW), the macro clock branches, the ingress stage-1 region, make signoff, the release bars, DRC draws and hand-off views
+* 18_release_1_2: release 1.2, a clock gate on every macro clock pin (power 108.1 to 56.5 mW), the macro clock branches, the ingress stage-1 region, the pins frozen on 1.1's, both modes timed together in the ECO, make signoff, the release bars, DRC draws and hand-off views
