@@ -600,7 +600,7 @@ What is not verified
 
 * No VESA conformance streams are available. The decoder is checked only against our model and its encoder, and compliance with the VESA bit stream is not claimed.
 * The SRAM models are typical-only, so the read path timing, the macro hold margins and the IR figures that rest on them are estimates. So is the power saving of the macro clock gates, since the views charge the same clock pin energy on every edge, enabled or not.
-* A gate held open changes no output, so no bench sees it. The gating rule is checked only by our own simulation of the routed netlist on the workload, in two states, without cell delays and for one seed. Sign-off runs its first 20 us and CI its first 10 us, which hold no rate buffer access (the first comes after about 10 us). The whole workload passed once, on a routed netlist of an earlier layout of run 18 (138 minutes), not on the final one. An access is read at the macro's own enable pin, so a fault that changes a gate's enable and its macro's enable alike is left to the bench. The workload never raises scan_en, so the rule's shift-mode half (every edge open) is not simulated, and it accesses only the first frame store buffer. A mutant of the sign-off command cannot hold a gate open by itself, because a gate's enable is the same net as its macro's enable pin.
+* A gate held open changes no output, so no bench sees it. The gating rule is checked only by our own simulation of the routed netlist on the workload, in two states, without cell delays and for one seed. Sign-off runs its first 20 us and CI its first 10 us, which hold no rate buffer access (the first comes after about 10 us). The whole workload passed on the routed netlist of release 1.2 (153 minutes, run 18) and of an earlier layout, for one seed each. An access is read at the macro's own enable pin, so a fault that changes a gate's enable and its macro's enable alike is left to the bench. The workload never raises scan_en, so the rule's shift-mode half (every edge open) is not simulated, and it accesses only the first frame store buffer. A mutant of the sign-off command cannot hold a gate open by itself, because a gate's enable is the same net as its macro's enable pin.
 * The Murphi models run at their smallest size, and larger configurations are covered only by the testbench.
 * Mutants 13 (bit 7 of the decoder's cycle count held at 0) and 15 (history entry 20 written on every decoder clock) are caught only by the late run of the decoder wait bench, whose stimulus is outside the interface: this column's chunks for lines 2 to 7 arrive after those of LAST_COLUMN. No legal sequence reaches them. The frame store writes two rate buffer entries a cycle while the decoder reads one, so a line waits only on its own reads, for well under the 128 cycles that bit 7 needs, and a group coded from the history needs at most one word, so it never waits. The bench's heavy run shows such legal waits, with groups of up to 101 bits at qp 0, and checks the decoded pixels against the model. An extra bench does not count at a release, where the design's own bench scores 28 of 30.
 * An extra mutant draw (seed 2) leaves survivors that the benches do not catch. Three change no output under any input. The reset value of buffer control's sample_row_lines is never read, since the sample event's queue entry is written on the edge that loads it. A completion never shares a queue entry with a frame start or an own start, so ~step_ring held at 1 in step_complete never acts. Clearing buffer C's complete flag at every own frame start changes no row check, since a completed buffer's line count equals picture_height and the geometry cannot change after the first frame. commit_request_previous inverted takes every commit one clk_half cycle later, which the 4-cycle bound still allows, so no specified outcome tells it apart. A wrong value stored when lane 2's Cg reconstruction goes below zero needs a stream that the model's encoder did not produce in a short search, and no hand-made stream was written. The added bench of the top catches the draw's other two survivors (the completion wait and the fetch spacing), the completion wait only with chunks outside the interface.

@@ -299,6 +299,11 @@ Besides the default draw of the sign-off run, ``signoff run signoff/tiree_frc.to
 
 The release run's own draw judged the same 306 windows as the sign-off run's, with no judged marker (the same script: 0 windows not judged by an earlier run).
 
+Release 1.2: whole workload
+---------------------------
+
+``make sim-gating`` (no stop time) ran the gating check over the whole workload on the release layout's routed netlist (``build/flow/9_final.v`` of the same layout) and passed in 153 minutes: 135,902 gated edges for 135,902 accesses on the 28 pins, no edge without an access, none unknown. The shares per pin equal those of the first layout's run: frame store buffer A 1.87%, the other buffers 0, rate buffer write 3.76% and read 6.56%, line buffer 40.25% and 40.21%.
+
 Release 1.2: hand-off
 ---------------------
 
@@ -310,7 +315,7 @@ What stays open
 ---------------
 
 * The margins of the release layout are thin: clk_qtr insertion 447.2 of 450 ps after routing (our clock report), and functional setup at SS +5.0 ps on rst_n, whose shift-mode hold at FF binds the same path. Shift-mode hold at FF is +4.3 ps at sign-off.
-* The gating check runs 20 us at sign-off and 10 us in CI, whose window holds no rate buffer access. The whole workload ran once, on a routed netlist of an earlier layout of this run, not on the release layout.
+* The gating check runs 20 us at sign-off and 10 us in CI, whose window holds no rate buffer access. The whole workload ran for one seed on the release layout's routed netlist (below) and once on an earlier layout's.
 * The gated nets of the farthest macros reach 149 ps of slew at TT at their pin buffers (within the Liberty limit; the pins themselves see at most 21.6 ps).
 * Typical-only macro views: the power saving, the macro timing and the IR drop are estimates.
 * The items of the specification's "What is not verified".
