@@ -510,16 +510,16 @@ The sign-off power is taken on the workload run of the bench, on the routed netl
 
 With gating, a macro clock pin's power scales with the share of its edges on which the macro is accessed. On the workload of the RTL bench (218,443 clk_half and 109,222 clk_qtr edges) the shares are:
 
-=============================== ========== ======== ============= ================
-Clock pin                       Clock      Accesses Share of edges Gated power, mW
-=============================== ========== ======== ============= ================
-Frame store, buffer written     clk_half   4,080    1.87%          8 x 0.037
-Frame store, other two buffers  clk_half   0        0              0
-Rate buffer, write              clk_half   8,220    3.76%          0.074
-Rate buffer, read               clk_qtr    7,160    6.56%          0.065
-Line buffer, write              clk_qtr    43,960   40.2%          0.398
-Line buffer, read               clk_qtr    43,920   40.2%          0.398
-=============================== ========== ======== ============= ================
+=============================== ========== ======== ============== ================
+Clock pin                       Clock      Accesses Share of edges  Gated power, mW
+=============================== ========== ======== ============== ================
+Frame store, buffer written     clk_half   4,080    1.87%           8 x 0.037
+Frame store, other two buffers  clk_half   0        0               0
+Rate buffer, write              clk_half   8,220    3.76%           0.074
+Rate buffer, read               clk_qtr    7,160    6.56%           0.065
+Line buffer, write              clk_qtr    43,960   40.2%           0.398
+Line buffer, read               clk_qtr    43,920   40.2%           0.398
+=============================== ========== ======== ============== ================
 
 Each pin's ungated power is 2 x 1.345 pJ x its clock frequency (1.977 mW at clk_half, 0.989 mW at clk_qtr). The gated clock pins then draw 0.30 + 0.07 + 0.07 + 0.40 + 0.40 = 1.23 mW against 52.4 mW in 1.1, and the 28 gates see every edge at their clock inputs, as the pin buffers did in 1.1. So the estimate is 108.1 - 52.4 + 1.2 = 56.9 mW, against the goal of 65 mW. The macro figures rest on typical-only views with an unconditional clock energy, so the saving is an estimate of the real memories' behaviour. The run record gives the measured power.
 
