@@ -141,3 +141,74 @@ Release 1.2 gates every macro clock pin (specification, Macro clock gating). The
      - low
      - The check expects the least, over the capturing clock's registers, of the flat slack with each register's latency added.
      - The check on the frozen-pin layout: SS and TT agree within 0.7 ps; seen to fail with 20 ps added to tile_column[3]'s slack through the model.
+
+Release 1.3 adds spare cells for metal-only changes and a clock-path transition limit (specification, Spare cells, Clock-path transition and ECO margins). S1 and S2 were found in a review of the plan, before the flow changed. S3 to S15 come from working cases through those sections against the requirements, by a reviewer who had no part in the change, on the first layout with spares. Each row says what was changed and what was not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Case
+     - Severity
+     - Fix (or reason for none)
+     - Test or run
+   * - S1. Spare flops must not be dont_touch before the clock tree and the chains are built. The tree builder moves a spare flop's clock pin to a leaf net and the stitcher connects its SI, SE and output, and the database refuses to connect or disconnect a pin of a dont_touch instance, so both stages would stop at the first spare.
+     - high
+     - Spare flops are placed FIXED at insertion and get dont_touch in the clock tree stage, after the tree and the chains and before its repairs. Combinational spares and tie cells get it at insertion, once the supplies are connected. Each spare flop is stitched by location beside a flop of its domain, so that its SI needs no hold repair in shift mode. A metal-only change lifts dont_touch on each spare that it uses.
+     - The flow at full size in CI. Shift-mode hold at FF at every spare SI pin on the routed layout. The spare check on the final layout (every spare in place, on its master, FIXED and dont_touch).
+   * - S2. The shift-mode clock path lay outside a clock-path limit that only the functional trees are built to. scan_clk runs at least 166 um from its south pin to the four root muxes and was repaired as a data net against the kit's 320 ps, so a clock-path slew check would fail in shift mode at the muxes' scan clock inputs (about 190 ps estimated on low metal).
+     - high
+     - The scan clock fork is built and sized at SS to the same limit: a buffer beside the pin, and a repeater midway on each of its nets whose load sees more than 0.85 of the limit on placement estimates. The tree builder's buffer characterization gets the limit too, and the clock tree trial reads shift mode as well as functional.
+     - The clock-path slew report at each corner in each mode on the final layout, and in shift mode in the clock tree trial.
+   * - S3. On the first spare layout ECO 1 needed 32 MAJ and the 16 groups nearest the flag registers held exactly 32, so one MAJ used by an earlier change sent the change out past 59 um. The plan also said the nearest groups were those over reg_ring and reg_bridge, while 4 of them stood over buffer_control and 2 on the band grid.
+     - medium
+     - A group holds 3 MAJ. The specification no longer names the units of the nearest groups, and the spare check lists them by distance with the cells gathered so far.
+     - The spare check on the final layout, with ECO 1's need, prints where the change fits.
+   * - S4. Both compare operands are registers with QN only. a > b is the carry out of a + ~b with a carry in of 0, but a chain whose first stage is built on the other polarity needs a carry in of 1, which a tie-low cell cannot give, and with 1 on the true operands it computes a >= b, so every copy would set its flag.
+     - medium
+     - The specification gives the construction: an INV on each bit of the copy's QN, a MAJ with the previous copy's QN and the carry, and a carry in of 0 from the tie.
+     - None run. A hand-mapped patch is made only with a metal-only change, and would be proved against its RTL by the equivalence check.
+   * - S5. The two flags and the reference bit have QN only, and the set, hold, reset and read terms need them true, which cost INVs that the first count left out.
+     - low
+     - Counted: 39 INV in all, with the logic 1 and the version mask.
+     - The spare check's need (INV 39).
+   * - S6. "Bit 8 to a tie" assumed that the CAPABILITY select enters bit 8 through an OR input of its own. Synthesis merged the read mux into OR-AND cells, bits 0, 8 and 9 share one decode net, and a term of an OR-AND cell is removed with a 1, not a 0.
+     - medium
+     - The version step is mapped as a mask of bit 8 by the inverted select (INV and NOR2) and an added term into bit 9 (AO22), with a logic 1 from an unused inverting spare.
+     - None run, as for S4.
+   * - S7. On the first spare layout clk_fast had 3 spare flops, none within 40 um of the ring ports' stages and the nearest 160 um from stage 3, and clk_qtr had 6 for 5,918 registers.
+     - medium
+     - A group stands beside the stages of each ring port, and each domain keeps at least 4 spare flops and one for each 1,000 of its registers (4 on clk_fast, 8 on clk_qtr).
+     - The spare stage's log and the spare map in the run record.
+   * - S8. The reach of a change is bounded by slew before routing: a x1 spare reaches the kit's 320 ps at SS with about 120 um of wire, and a metal-only change has one BUFx4f a group where ECO 1 took 106 repair buffers.
+     - medium
+     - The specification gives the reach by drive (about 100 um for x1 cells, 200 um for MAJx2 and INVx2, more through a BUFx4f). ECO 1's mapping stays within the nearest groups.
+     - None run: no metal-only change has been made on this layout.
+   * - S9. The spare check failed on every spare flop, since the stitcher drives SE from leaf buffers of the scan enable tree and the check asked for the port's own net.
+     - high
+     - The check follows SE up through the buffers of the scan enable tree to the port.
+     - The spare check on the final layout, and seen to fail on a copy with one spare resized and two without dont_touch.
+   * - S10. A group's tie holds all 32 inputs of the group, and the mix has no tie-high, while a change needs a 1 to use a MAJ as OR2 or to take a term out of an OR-AND cell. Using the tie for a constant on a base cell would make the spare check fail.
+     - low
+     - A logic 1 comes from an unused inverting spare, which then counts as used. The ECO that uses spares gives the check its list of used spares.
+     - The spare check with such a list, once a metal-only change is made.
+   * - S11. The plan did not say how a used spare flop stays in its chain.
+     - low
+     - The specification says it: SI and QN keep their chain connections, D takes the new logic and QN drives the new loads too, so a spare flop serves its own domain only.
+     - Scan shift through every chain on the ECO's netlist, once a metal-only change is made.
+   * - S12. Through placement the spare flops are FIXED but not dont_touch, and a resize by repair_design would be seen only on the final database.
+     - low
+     - The spare check compares every master with the spare stage's list, so a resize at any stage fails it. It runs on the clock tree stage's database in the clock tree trial as well.
+     - The spare check in the clock tree trial and on the final layout.
+   * - S13. The SS to TT ratio of 1.08 came from two pins, while other domains' worst pins gave 1.22 to 1.43. The limit must rest on the lowest ratio, and 65 ps at 1.08 is 60.2 ps at TT, over the sign-off figure.
+     - medium
+     - The derivation takes the lowest ratio over the domains' worst pins and rounds down: 64 ps.
+     - The clock-path slew report at SS, TT and FF in both modes, and the sign-off's own clock-pin check at TT.
+   * - S14. Three times ECO 1's largest clock shift is 11.1 ps, which the aims of 10 and 5 ps did not follow, and the table had no skew row.
+     - medium
+     - Each aim is derived on its own (setup from a shift at launch and capture, hold from a shift at capture alone, insertion from three shifts), and the skew's 20 ps or more to its limit is stated.
+     - The run record gives each margin against its aim on the release layout.
+   * - S15. The requirements ask that every cell serve the function and put logic added to reach a size out of scope, while the plan sized the spares as about 1% of the cells.
+     - medium
+     - The specification gives the spares' function (a metal-only fix for a tile placed 24 times) and derives the groups from a change's needs: enough near the STATUS logic for a change of ECO 1's size, a group at each ring port's stages and flops for each domain. The sign-off command's logic checks ran on the placed netlist with the spares (spare trial).
+     - make spare-trial on the placed database.

@@ -295,7 +295,7 @@ From release 1.2 a macro's clock runs only on the edges on which the macro reads
 * The gate latches its enable while its clock is low, so the enable must settle before the rising edge at the gate's clock input, which comes ahead of the macro's pin by the gate and the pin buffer. The enables are timed by the gate's setup check at SS. They are registered signals or shallow functions of registered signals: store_read is a register of the reader, store_write is the writer's decision from registered state, rate_write is a register of the read path, rate_read is the decoder fetch's issue, line_write is the decoder output's valid register and line_read is the pixel ring's slot decode. No pipeline cycle is added, so no latency changes: line decode stays at 27 clk_qtr cycles and the ingress and pixel latencies at 3 cycles.
 * test_enable is scan_en, so in shift mode every gate is open and every macro is clocked by scan_clk as before.
 * After rst_n rises, the first divided edge still sees the stale reset level (Resets), so the first two clk_half edges run from whatever state the registers held, and an enable may be high on them. After a reset in mid-traffic the frame store, the rate buffer and the line buffer may then take a write, as in 1.1, which is harmless because no buffer is valid after rst_n. From a power-up with unknown state the enables are unknown on those two edges. From the third edge on every enable comes from reset registers, so it is known and low until the first access.
-* Clock tree: each macro clock pin hangs as feed net, gate, pin buffer, pin. The feed is the parent net of the tree's leaf buffer nearest the pin, as for the pin buffer in 1.1. The pin keeps a BUFx24 of its own beside it, so the 25 fF pin sees a leaf's slew. The gate stands beside the driver of its feed net and drives the wire to the macro, so it is taken as ICGx5 (SLVT) in place of the RTL's ICGx1. The tree is balanced at the macro pin, not at the gate's input. The gate and the pin buffer come after the leaf level, so a gate whose pin comes in more than 12 ps after the mean of its domain's registers at SS is fed one tree level higher, for up to three rounds. Standing with its feed, the gate adds only its clock pin to the tree's nets, and the long wire to the macro hangs on the gate.
+* Clock tree: each macro clock pin hangs as feed net, gate, pin buffer, pin. The feed is the parent net of the tree's leaf buffer nearest the pin, as for the pin buffer in 1.1. The pin keeps a BUFx24 of its own beside it, so the 25 fF pin sees a leaf's slew. The gate stands beside the driver of its feed net and drives the wire to the macro, so it is taken as ICGx5 (SLVT) in place of the RTL's ICGx1. The tree is balanced at the macro pin, not at the gate's input. The gate and the pin buffer come after the leaf level, so a gate whose pin comes in more than 12 ps after the mean of its domain's registers at SS is fed one tree level higher, for up to three rounds. Standing with its feed, the gate adds only its clock pin to the tree's nets, and the long wire to the macro hangs on the gate. From release 1.3 a branch whose pin buffer would see more than 0.85 of the clock-path limit on placement estimates gets a BUFx12f repeater midway (Clock-path transition).
 * The insertion limits (450 ps at SS for the divided clocks, macros included) and the skew limit (60 ps within each domain and between clk_half and clk_qtr on shared paths) are unchanged and count the macro pins behind their gates.
 
 Resets
@@ -459,6 +459,34 @@ clk_fast has 60 + 45 + 270 = 375 ps against 380. A clock tree trial on the first
 
 The routed layout meets the allocation without the fallback (run 11). The root and divided scan muxes, the divider flops and the decoder's clock gates are SLVT, and pad buffers ahead of the clk_half tree keep its mean arrival within 40 ps of clk_qtr's, so that the skew between the two on shared paths stays inside 60 ps. On the routed wires the short branch that the tree builder pads for the decoder's rate buffer control and the rate buffer macro ends 12 to 20 ps after the clk_qtr mean, so the ECO takes one padding buffer out of it (run 14). Insertion is 345 to 353 ps on clk_fast, 399 to 428 ps on clk_half and 422 to 438 ps on clk_qtr, macros included, which leaves at least 12 ps on every limit.
 
+Clock-path transition
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command judges register and macro clock pins at TT against 60 ps. The rest of the clock path (ports, root muxes, the divider, tree buffers, clock gates and the scan clock fork) had only the kit's 320 ps data limit, and in 1.2 the gates beside their feeds drove up to 100 um of wire to their pin buffers, 162 ps at SS (149 ps at TT) on the routed layout. A slow edge inside the tree makes the next stage's delay depend on the corner and the derates, and it uses up part of a phase.
+
+One limit serves every pin of the clock path, at every corner, and binds at SS. A pin at the limit L at SS has L / r at TT, where r is its ratio of SS to TT slew, so the limit rests on the lowest ratio. On 1.2's layout the worst pin of each domain gave 1.08 (macro branch, 161.8 against 149.2 ps), 1.10 (clk_fast leaf, 46.5 against 42.4 ps), 1.22 (scan clock), 1.28 (ring_clk) and 1.43 (clk_qtr). Wire-dominated edges give the lowest ratios, since one extraction serves every corner. 60 x 1.08 = 64.8 ps, rounded down to 64 ps, keeps every pin of the clock path within the sign-off's clock-pin figure at TT. FF is below TT at every such pin. 64 ps is 19% of clk_fast's 340 ps phase. Both modes' constraints set it with set_max_transition -clock_path on all clocks, so it holds for scan_clk as well.
+
+The tree builder takes the limit from the constraints and aims at 3/4 of it at the sinks. The six decoder clock gates each drive the root of a subtree, which the RTL's ICGx1 edged at up to 137 ps at SS, so they are taken as ICGx4 (SLVT), which also takes some 10 ps off the clk_qtr insertion. The macro branches and the scan clock fork are built to 0.85 of it on placement estimates, which leaves the rest for routing: a branch whose pin buffer sees more gets a repeater midway, and scan_clk gets a buffer beside its pin. Our own report reads the slew at every pin of the clock network at SS, TT and FF in each mode on the final layout, and sign-off fails where one is over the limit.
+
+ECO margins
+~~~~~~~~~~~
+
+A metal-only change cannot resize, move or add a base cell, so the base leaves margin where such a change lands. ECO 1 moved functional setup and hold by under 1 ps and most clock arrivals by 0.8 ps, but it delayed one ring_clk register's clock by 3.7 ps through coupling to new wires (run 17). A change made with spares has longer wires, and the router also moves wires beside them. The aims are:
+
+======================================= ===================== =====================
+Figure                                  Sign-off limit        ECO margin (aim)
+======================================= ===================== =====================
+Setup at SS, every functional domain    0 ps                  10 ps
+Hold at FF, each mode                   0 ps                  5 ps
+Insertion at SS (clk_fast, divided)     380 and 450 ps        370 and 440 ps
+======================================= ===================== =====================
+
+* Setup: a clock shift of 3.7 ps can fall at the launch and at the capture of one path, 7.4 ps, and a new wire beside a path adds coupling. 10 ps covers both.
+* Hold: new wires only add data delay, so hold moves only with the capture clock, by up to 3.7 ps. 5 ps covers that, and no hold buffer can be added after the base masks.
+* Insertion: three times the largest clock shift, rounded up to 10 ps. The skew between domains has 20 ps or more to its 60 ps limit, so it needs no aim of its own.
+
+These are aims of the design, not sign-off limits. A margin that is still missed after three attempts at its cause is recorded with its best figure and what limits it.
+
 Throughput
 ~~~~~~~~~~
 
@@ -522,6 +550,80 @@ Line buffer, read               clk_qtr    43,920   40.2%           0.398
 =============================== ========== ======== ============== ================
 
 Each pin's ungated power is 2 x 1.345 pJ x its clock frequency (1.977 mW at clk_half, 0.989 mW at clk_qtr). The gated clock pins then draw 0.30 + 0.07 + 0.07 + 0.40 + 0.40 = 1.23 mW against 52.4 mW in 1.1, and the 28 gates see every edge at their clock inputs, as the pin buffers did in 1.1. So the estimate is 108.1 - 52.4 + 1.2 = 56.9 mW, against the goal of 65 mW. The macro figures rest on typical-only views with an unconditional clock energy, so the saving is an estimate of the real memories' behaviour. The run record gives the measured power.
+
+Spare cells
+-----------
+
+The tile is placed 24 times on the chip, so a fix found after the base masks are made must go into the metal masks alone, or every copy needs new base masks. From release 1.3 the base layers carry spare cells for such a change. They serve that function only, and their count comes from what a change needs (below), not from a share of the design. A metal-only change may alter wires and vias on M1 to M7, and so the connections of any cell, and it lifts dont_touch on each spare that it uses. It never changes a base cell's master or place, adds or removes a cell, or touches the fill.
+
+Mix and count
+~~~~~~~~~~~~~
+
+A group is one row of 16 cells, 7.02 um long, with its own tie cell:
+
+==================== ===== ==========================================================
+Cell                 Count Use
+==================== ===== ==========================================================
+INVx2 (RVT)          3     inversion, a logic 1 from its tied input, and with AOI22 a 2:1 mux (the kit has no mux cell)
+BUFx4f (RVT)         1     a buffer on a lengthened net
+NAND2x1 (RVT)        2     AND and OR terms, enable and decode
+NOR2x1 (RVT)         2     AND and OR terms, reset terms
+AOI22x1 (RVT)        1     a 2:1 mux with an inverter, set and hold terms
+AO22x1 (RVT)         1     a term into a read mux
+MAJx2 (RVT)          3     one bit of a magnitude compare or an adder's carry
+XNOR2x1 (RVT)        1     equality and parity
+SDFHx1 (LVT)         1     a register, a scan flop of the tile's own type
+TIELOx1 (RVT)        1     the group's tie cell
+==================== ===== ==========================================================
+
+There are 41 groups: 14 on a 45 um grid over the logic band, 23 on a 22 um grid over the control units, and 4 beside the stages of the ring ports. That is 656 cells (1.2% of the 53,180 synthesized cells) and 77.7 um2. The frame store tiers, the channels and the keep-out have no rows, so no spare stands there.
+
+* The control units (reg_ring, reg_bridge, buffer_control and clock_reset) hold the logic that is likeliest to change after tape-out. A unit's area is the middle 80% of its cells' placement in each direction after global placement, and a point within 11 um of an existing group is left out.
+* The ring ports' stages (ing_in, ing_out, pix_in, pix_out) must stand within 40 um of their pins, so a group stands 10 um inside each port edge, level with the pins' mean height.
+* Each group stands on the free span of row nearest its point, clear of taps, the small macros' halos and the clock channel's soft blockage.
+
+Tie-off and protection
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Every input of a group, a flop's D included, is held low by the group's own tie cell (32 inputs), and outputs are left unloaded. A change that needs a logic 1 takes it from an unused inverting spare of the group (an INV, NAND2, NOR2 or AOI22 on the tie), which then counts as used. The tie cells are RVT while the design's own are LVT, so the placement's tie repair never meets them.
+* Every spare is placed FIXED from its insertion, so no later placement moves it.
+* The combinational spares, the tie cells and their nets are dont_touch from insertion, after the supplies are connected, so no repair resizes, buffers or removes them.
+* The spare flops get dont_touch in the clock tree stage, after the tree and the chains are built and before that stage's repairs, since the tree builder moves each flop's clock pin to a leaf net and the chain stitcher connects its SI, SE and output. Until then scan_en is held low in functional mode, so no setup repair reaches their SI or QN.
+
+Spare flops
+~~~~~~~~~~~
+
+* A group's flop is clocked from its domain's root net at insertion and gets a leaf of that domain's tree when the tree is built. It is ungated, so it takes every edge of its leaf.
+* The domain is the one with the most registers within 20 um of the group. Each domain keeps at least 4 spare flops and one for each 1,000 of its registers, so a domain short of that takes the groups with the most of its registers around them. 23 spare flops are on clk_half, 8 on clk_qtr, 6 on ring_clk and 4 on clk_fast.
+* Each spare flop is stitched into its domain's chains by location, so that its neighbour in the chain stands beside it and its SI needs no hold repair in shift mode. With scan_en low it loads its tied D.
+* A change uses a spare flop where it stands in its chain: SI and QN keep their chain connections, D takes the new logic, and QN also drives the new loads. So a spare flop serves its own domain only, and a change touches neither the tree nor the chains. A register behind a decoder clock gate needs a hold term (AOI22 and INV) in front of a spare flop.
+
+Reach
+~~~~~
+
+At SS a x1 spare drives about 100 um of wire within the kit's 320 ps data slew, MAJx2 and INVx2 about 200 um, and the group's BUFx4f extends either. At ring_clk's 10 ns period such wires cost no timing, so a change in the register ring is bounded by slew and routing, not by setup. In the fast domains a change must stay within its path's slack, which the ECO margins below keep.
+
+A change the size of ECO 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 1 (two sticky STATUS flags, set when a status copy's underrun or uncorrectable count is higher than the previous copy's, cleared by a write of one, and CAPABILITY's version raised from 1 to 2) took 204 cells and 3 registers when synthesized (run 17). Both count operands are registers with QN only, so each compare is the carry chain of a + ~b with a carry in of 0 from the tie: each bit takes an INV on the copy's QN and a MAJ of that, the previous copy's QN and the carry. Mapped by hand onto spare cells it needs:
+
+================================================= ===== ===== ===== ===== ======= =====
+Part                                              INV   MAJ   NAND2 NOR2  AO(I)22 Flops
+================================================= ===== ===== ===== ===== ======= =====
+Two 16-bit compares                               32    32
+Event on a copy after the first (both flags)      3           1
+Write-one-to-clear decode (both flags)                        2
+Flag set over clear, hold and ring reset                            2     2
+First-copy reference bit                                            2           1
+Two flags, true outputs from QN                   2                             2
+Read data, STATUS bits 4 and 5, with its select                     1     2
+Version: bit 8 masked by the select, bit 9 added  1                 1     1
+A logic 1 for the AND-OR terms                    1
+Total                                             39    32    3     6     5       3
+================================================= ===== ===== ===== ===== ======= =====
+
+The compares bind. With 3 MAJ and 3 INV a group, the 13 groups nearest the STATUS event registers hold enough, with three ring_clk flops among them. Our spare check lists the groups by distance from those registers, with the cells gathered so far, and fails where all groups together cannot hold this change. The run record gives the list for the release layout.
 
 Legal parameter ranges
 ----------------------
@@ -603,7 +705,7 @@ What is not verified
 * A gate held open changes no output, so no bench sees it. The gating rule is checked only by our own simulation of the routed netlist on the workload, in two states, without cell delays and for one seed. Sign-off runs its first 20 us and CI its first 10 us, which hold no rate buffer access (the first comes after about 10 us). The whole workload passed on the routed netlist of release 1.2 (153 minutes, run 18) and of an earlier layout, for one seed each. An access is read at the macro's own enable pin, so a fault that changes a gate's enable and its macro's enable alike is left to the bench. The workload never raises scan_en, so the rule's shift-mode half (every edge open) is not simulated, and it accesses only the first frame store buffer. A mutant of the sign-off command cannot hold a gate open by itself, because a gate's enable is the same net as its macro's enable pin.
 * The Murphi models run at their smallest size, and larger configurations are covered only by the testbench.
 * Mutants 13 (bit 7 of the decoder's cycle count held at 0) and 15 (history entry 20 written on every decoder clock) are caught only by the late run of the decoder wait bench, whose stimulus is outside the interface: this column's chunks for lines 2 to 7 arrive after those of LAST_COLUMN. No legal sequence reaches them. The frame store writes two rate buffer entries a cycle while the decoder reads one, so a line waits only on its own reads, for well under the 128 cycles that bit 7 needs, and a group coded from the history needs at most one word, so it never waits. The bench's heavy run shows such legal waits, with groups of up to 101 bits at qp 0, and checks the decoded pixels against the model. An extra bench does not count at a release, where the design's own bench scores 28 of 30.
-* An extra mutant draw (seed 2) leaves survivors that the benches do not catch. Three change no output under any input. The reset value of buffer control's sample_row_lines is never read, since the sample event's queue entry is written on the edge that loads it. A completion never shares a queue entry with a frame start or an own start, so ~step_ring held at 1 in step_complete never acts. Clearing buffer C's complete flag at every own frame start changes no row check, since a completed buffer's line count equals picture_height and the geometry cannot change after the first frame. commit_request_previous inverted takes every commit one clk_half cycle later, which the 4-cycle bound still allows, so no specified outcome tells it apart. A wrong value stored when lane 2's Cg reconstruction goes below zero needs a stream that the model's encoder did not produce in a short search, and no hand-made stream was written. The added bench of the top catches the draw's other two survivors (the completion wait and the fetch spacing), the completion wait only with chunks outside the interface.
+* An extra mutant draw (seed 2) leaves survivors that the benches do not catch. Three change no output under any input. The reset value of buffer control's sample_row_lines is never read, since the sample event's queue entry is written on the edge that loads it. A completion never shares a queue entry with a frame start or an own start, so ~step_ring held at 1 in step_complete never acts. Clearing buffer C's complete flag at every own frame start changes no row check, since a completed buffer's line count equals picture_height and the geometry cannot change after the first frame. commit_request_previous inverted takes every commit one clk_half cycle later, which the 4-cycle bound still allows, so no specified outcome tells it apart. The added bench of the top catches two more survivors (the completion wait and the fetch spacing), the completion wait only with chunks outside the interface. A wrong value stored when lane 2's Cg reconstruction goes below zero needs a stream that the model's encoder does not produce on its own, so a case of our own (tests/cases/chroma_floor, written by its generator at qp 0 with one flat group at qp 7) makes Co and Cg go below zero and clamp in each of the three lanes, and a second added bench of the top (decoder_case_tb) checks its 320 pixel pairs against the model. It catches that mutant (27 of 30 caught in the seed-2 draw, from 26), and it catches the same floor error by hand in Co and Cg of every lane. Added benches do not count at a release.
 * The sign-off DRC judges a sample of the die's 10 um windows, weighted to the logic band. Three draws judged 462 of the 1,530 windows without a marker (run 15). The rest, mostly over the frame store macros, has not been run through the deck.
 * The minimum from the last fsync_line to fsync_frame (*Interface of tiree_frc*, Frame sync) is derived from the RTL. The bench runs the built decoder at three pixels per cycle, where the minimum is 0, so the case one cycle under it cannot be placed, and the violation is shown with fsync_frame 54 cycles ahead of the last fsync_line. The minimums at one and two pixels per cycle were simulated only outside the bench, and no run delays the last line's command by buffer control's 63-cycle wait for a frame completion, which the minimum allows for.
 
