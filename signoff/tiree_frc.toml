@@ -126,3 +126,10 @@ plusargs = ["+test=heavy", "+test=late"]
 top = "control_timing_tb"
 files = ["tests/control/control_timing_tb.sv"]
 plusargs = ["+test=completion", "+test=fetch", "+test=collision"]
+
+# a case whose Co and Cg reconstruction falls below 0 and is clamped, in each of the three lanes,
+# checked pixel by pixel against the model
+[[extra_bench]]
+top = "decoder_case_tb"
+files = ["tests/decoder/decoder_case_tb.sv"]
+plusargs = ["+case=chroma_floor"]
