@@ -1,30 +1,31 @@
 Runs
 ====
 
-========================== =============== ========== ========= ========= =========== ========= ================
-Run                        Stage reached   WNS (ps)   TNS (ps)  Hold (ps) Overflow    DRC       Area (um2)
-========================== =============== ========== ========= ========= =========== ========= ================
-01 first synthesis         synthesis       -13 est.   n/a       n/a       n/a         n/a       7,960 cells
-02 first placement         placement       +36.9      0         n/a       n/a         n/a       61.5% util.
-02 clock tree trial        trial tree      +22.6      0         n/a       n/a         n/a       61.7% util.
-03 first routed layout     fill, GDS       +5.8 SO    0         +1.4 SO   0           0 (1245)  10,028 cells
-06 landing check           fill            +5.2       0         +0.7      0           0 (1245)  n/a
-07 first full sign-off     sign-off        -2.6 SO    -3.9 SO   -1.3 SO   0           n/a       n/a
-08 ECO margins             fill            +19.0 SO   0         +3.9 SO   0           0 (1245)  10,068 cells
-09 landing check           fill            +25.9      0         +8.1      0           0 (1245)  n/a
-10 grid, gaps, clock cells fill, GDS       +13.2      0         +8.2      0           0 (0)     9,994 cells
-11 clock balance, sign-off sign-off        +21.1 SO   0         +4.5 SO   0           0 (0)     10,103 cells
-12 mutant survivors        bench, mutants  n/a        n/a       n/a       n/a         n/a       n/a
-13 make signoff            SIGNOFF PASS    +21.1 SO   0         +4.5 SO   0           0 (0)     10,103 cells
-14 clock trim              fill, GDS       +20.9      0         +7.8      0           0 (0)     n/a
-15 make signoff, DRC draws SIGNOFF PASS    +21.0 SO   0         +3.1 SO   0           0 (0)     10,103 cells
-16 release bars            SIGNOFF PASS    +21.0 SO   0         +3.1 SO   0           0 (0)     10,103 cells
-17 ECO 1, make signoff     SIGNOFF PASS    +21.8 SO   0         +3.9 SO   0           0 (0)     10,130 cells
-18 gated, first layout     part sign-off   -9.2 SO    -18.1 SO  +3.4 SO   0           0 (0)     n/a
-18 release 1.2             SIGNOFF PASS    +13.1 SO   0         +4.0 SO   0           0 (0)     10,003 cells
-========================== =============== ========== ========= ========= =========== ========= ================
+================================ =============== ========= ========= ========== ========= ========= ================ ===========
+Run                              Stage reached   WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC       Cell area (um2)  Utilization
+================================ =============== ========= ========= ========== ========= ========= ================ ===========
+01 first synthesis               synthesis       -13 est.  n/a       n/a        n/a       n/a       7,960            n/a
+02 first placement               placement       +36.9     0         n/a        n/a       n/a       n/a              61.5%
+02 clock tree trial              trial tree      +22.6     0         n/a        n/a       n/a       n/a              n/a
+03 first routed layout           fill, GDS       +5.8 SO   0         +1.4 SO    n/a       0 (1245)  n/a              n/a
+06 landing check                 fill            +5.2      0         +0.7       n/a       0 (1245)  n/a              n/a
+07 first full sign-off           sign-off        -2.6 SO   n/a       -1.3 SO    n/a       0 (1245)  n/a              n/a
+08 ECO margins                   fill            +19.0 SO  0         +3.9 SO    n/a       0 (1245)  n/a              n/a
+09 landing check                 fill            +25.9     0         +8.1       n/a       0 (1245)  n/a              n/a
+10 grid, gaps, clock cells       fill, GDS       +13.2     0         +8.2       n/a       0 (0)     9,994            n/a
+11 clock balance, sign-off       sign-off        +21.1 SO  0         +4.5 SO    n/a       0 (0)     10,103.3         62.05%
+12 mutant survivors              bench, mutants  n/a       n/a       n/a        n/a       n/a       n/a              n/a
+13 make signoff                  SIGNOFF PASS    +21.1 SO  0         +4.5 SO    n/a       0 (0)     10,103.3         62.05%
+14 clock trim                    fill, GDS       +20.9     0         +7.8       n/a       0 (0)     10,103.2         62.05%
+15 make signoff, DRC draws       SIGNOFF PASS    +21.0 SO  0         +3.1 SO    n/a       0 (0)     10,103.2         62.05%
+16 release bars                  SIGNOFF PASS    +21.0 SO  0         +3.1 SO    n/a       0 (0)     10,103.2         62.05%
+17 ECO 1, make signoff           SIGNOFF PASS    +21.8 SO  0         +3.9 SO    n/a       0 (0)     10,130.0         62.06%
+18 1.2, ingress stage 1 miss     part sign-off   -9.2 SO   n/a       n/a        n/a       n/a       n/a              n/a
+18 1.2 first layout, moved pins  SIGNOFF PASS    +13.1 SO  0         +4.0 SO    n/a       n/a       10,002.6         n/a
+18 release 1.2                   SIGNOFF PASS    +5.0 SO   0         +4.3 SO    n/a       0 (0)     9,991.4          61.97%
+================================ =============== ========= ========= ========== ========= ========= ================ ===========
 
-WNS is the worst setup slack at SS over all clocks, and hold the worst at FF over both modes. SO marks a figure of the sign-off command; the rest come from the flow's own reports. DRC counts the router's markers on signal wires, with its markers on supply straps in brackets. Area is the standard cell area, or the utilization where no area was reported.
+WNS is the worst setup slack at SS over all clocks, and hold the worst at FF over both modes. SO marks a figure of the sign-off command, and the others come from the flow's own reports. DRC counts the router's markers on signal wires, with its markers on supply straps in brackets. Cell area is the area of the standard cells in um2, without taps or macros. Utilization is the share of the core that cells, taps and macros take. A figure that the records do not give is n/a. Runs that judged the same layout (06 and 07, 08 and 09, 11 and 13, 14 to 16) share its router and area figures.
 
 Each record below says what the run decided:
 
