@@ -53,11 +53,12 @@ STAMPS    := $(BUILD)/stamps
 NETLIST   := $(SYNTH_DIR)/$(TOP).v
 PICTURE   := doc/images/placement.png
 ROUTED_PICTURE := doc/images/layout.png
+SPARE_PICTURE  := doc/images/spares.svg
 
 export TOP PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_LIBS LEF_FILES DONT_USE RTL_FILES RTL_INCLUDE
 export SYNTH_DIR SYNTH_THREADS FLOW_DIR NETLIST SDC_FUNC SDC_SHIFT SIGNOFF_DIR CTS_TOOL_ARGS ECO_HOLD_ARGS
 
-.PHONY: all synth floorplan pdn scan-swap place cts-trial cts route eco final gds power-sources picture \
+.PHONY: all synth floorplan pdn scan-swap spares place cts-trial cts route eco final gds power-sources picture picture-spares \
   picture-routed check-floorplan early equivalence signoff model versions clean FORCE
 
 all: place cts-trial picture check-floorplan
@@ -87,7 +88,9 @@ $(eval $(call stamp,synth,$(RTL_FILES) $(RTL_HEADERS) $(SDC_FUNC) $(SYNTH_SCRIPT
 $(eval $(call stamp,floorplan,$(NETLIST) $(SDC_FUNC) flow/floorplan.tcl flow/macros.tcl doc/results/tiree_frc_1.1_pins.lef,$(PNR_CMD) $(LEF_FILES),$(NETLIST),OUTLINE|KEEP-OUT|MACROS|PINS|ROUTING|POWER))
 $(eval $(call stamp,pdn,$(FLOW_DIR)/1_floorplan.odb flow/pdn.tcl,$(PNR_CMD),$(FLOW_DIR)/1_floorplan.odb,POWER))
 $(eval $(call stamp,scan_swap,$(FLOW_DIR)/2_pdn.odb flow/scan_swap.tcl,$(PNR_CMD),$(FLOW_DIR)/2_pdn.odb,SCAN))
-$(eval $(call stamp,place,$(FLOW_DIR)/3_scan_swap.odb $(SDC_FUNC) flow/place.tcl flow/scan_stitch.tcl,$(PNR_CMD),$(FLOW_DIR)/3_scan_swap.odb,ROUTING|PLACEMENT))
+$(eval $(call stamp,place_global,$(FLOW_DIR)/3_scan_swap.odb $(SDC_FUNC) flow/place_global.tcl,$(PNR_CMD),$(FLOW_DIR)/3_scan_swap.odb,ROUTING|PLACEMENT))
+$(eval $(call stamp,spares,$(FLOW_DIR)/4_1_global.odb $(SDC_FUNC) flow/spares.tcl,$(PNR_CMD),$(FLOW_DIR)/4_1_global.odb,SCAN|SPARES|CLOCK TREE TRIAL))
+$(eval $(call stamp,place,$(FLOW_DIR)/4_2_spares.odb $(SDC_FUNC) flow/place.tcl flow/scan_stitch.tcl,$(PNR_CMD),$(FLOW_DIR)/4_2_spares.odb,ROUTING|PLACEMENT|SCAN|CLOCK TREE TRIAL))
 $(eval $(call stamp,cts_trial,$(FLOW_DIR)/4_place.odb $(SDC_FUNC) flow/cts_trial.tcl flow/macro_clocks.tcl,$(PNR_CMD),$(FLOW_DIR)/4_place.odb,ROUTING|CLOCK TREE TRIAL))
 $(eval $(call stamp,cts,$(FLOW_DIR)/4_place.odb $(SDC_FUNC) flow/cts.tcl flow/macro_clocks.tcl,$(PNR_CMD) $(FAST_LIBS) $(CTS_TOOL_ARGS),$(FLOW_DIR)/4_place.odb,ROUTING|CLOCK TREE TRIAL|CORNERS|CLOCK TREE))
 $(eval $(call stamp,route_global,$(FLOW_DIR)/5_cts.odb $(SDC_FUNC) $(SDC_SHIFT) flow/route_global.tcl,$(PNR_CMD) $(FAST_LIBS),$(FLOW_DIR)/5_cts.odb,ROUTING|SCAN|CLOCK TREE TRIAL|CORNERS|CLOCK TREE|GLOBAL ROUTE))
@@ -96,6 +99,7 @@ $(eval $(call stamp,eco,$(FLOW_DIR)/7_drt.odb $(FLOW_DIR)/7_drt.spef $(SDC_FUNC)
 $(eval $(call stamp,final,$(FLOW_DIR)/8_eco.odb $(SDC_FUNC) $(SDC_SHIFT) flow/finish.tcl,$(PNR_CMD) $(FAST_LIBS),$(FLOW_DIR)/8_eco.odb,ROUTING|POWER|CLOCK TREE TRIAL|CORNERS|DETAILED ROUTE|FINISH))
 $(eval $(call stamp,gds,$(FLOW_DIR)/9_final.def flow/gds.py $(CELL_GDS) $(KLAYOUT_TECH),$(KLAYOUT_CMD) $(LEF_FILES) $(GDS_ALLOW_EMPTY),$(FLOW_DIR)/9_final.odb))
 $(eval $(call stamp,picture,$(FLOW_DIR)/4_place.def flow/picture.tcl,$(VIEWER_CMD) $(LEF_FILES) resize 50% colors 32,$(FLOW_DIR)/4_place.odb))
+$(eval $(call stamp,picture_spares,$(FLOW_DIR)/9_final.def $(FLOW_DIR)/spares.txt scripts/draw_spares.py,python3,$(FLOW_DIR)/9_final.odb))
 $(eval $(call stamp,picture_routed,$(FLOW_DIR)/9_final.def flow/picture.tcl,$(VIEWER_CMD) $(LEF_FILES) resize 50% colors 32,$(FLOW_DIR)/9_final.odb))
 
 # SYNTHESIS
@@ -117,6 +121,8 @@ endef
 $(eval $(call stage,1_floorplan,floorplan,floorplan))
 $(eval $(call stage,2_pdn,pdn,pdn))
 $(eval $(call stage,3_scan_swap,scan_swap,scan_swap))
+$(eval $(call stage,4_1_global,place_global,place_global))
+$(eval $(call stage,4_2_spares,spares,spares))
 $(eval $(call stage,4_place,place,place))
 $(eval $(call stage,5_cts_trial,cts_trial,cts_trial))
 $(eval $(call stage,5_cts,cts,cts))
@@ -125,6 +131,7 @@ $(eval $(call stage,7_drt,route_detail,route_detail))
 $(eval $(call stage,8_eco,eco,eco))
 $(eval $(call stage,9_final,final,finish))
 
+$(FLOW_DIR)/4_2_spares.def $(FLOW_DIR)/spares.txt: $(FLOW_DIR)/4_2_spares.odb
 $(FLOW_DIR)/4_place.def $(FLOW_DIR)/4_place.v $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/4_place.odb
 $(FLOW_DIR)/7_drt.spef: $(FLOW_DIR)/7_drt.odb
 $(FLOW_DIR)/9_final.def $(FLOW_DIR)/9_final.v: $(FLOW_DIR)/9_final.odb
@@ -132,6 +139,7 @@ $(FLOW_DIR)/9_final.def $(FLOW_DIR)/9_final.v: $(FLOW_DIR)/9_final.odb
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn:       $(FLOW_DIR)/2_pdn.odb
 scan-swap: $(FLOW_DIR)/3_scan_swap.odb
+spares:    $(FLOW_DIR)/4_2_spares.odb
 place:     $(FLOW_DIR)/4_place.odb
 cts-trial: $(FLOW_DIR)/5_cts_trial.odb
 cts:       $(FLOW_DIR)/5_cts.odb
@@ -158,12 +166,18 @@ VIEWER_CMD  = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit -thr
 
 picture: $(PICTURE)
 picture-routed: $(ROUTED_PICTURE)
+picture-spares: $(SPARE_PICTURE)
 
 $(PICTURE): $(STAMPS)/picture
 	@mkdir -p $(dir $@)
 	PICTURE=$(FLOW_DIR)/placement_full.png PICTURE_DEF=$(FLOW_DIR)/4_place.def PICTURE_NETS=all \
 	  $(VIEWER_CMD) -log $(FLOW_DIR)/picture.log flow/picture.tcl
 	convert $(FLOW_DIR)/placement_full.png -resize 50% -colors 32 $@
+
+# The spare groups over the macros, drawn from the final DEF and the spare stage's list
+$(SPARE_PICTURE): $(STAMPS)/picture_spares
+	@mkdir -p $(dir $@)
+	python3 scripts/draw_spares.py $(FLOW_DIR)/9_final.def $(FLOW_DIR)/spares.txt $@
 
 # The routed layout with its clock nets, the README's picture
 $(ROUTED_PICTURE): $(STAMPS)/picture_routed

@@ -32,6 +32,9 @@ foreach launch {clk_fast clk_half clk_qtr} {
     }
 }
 
+# Clock-path transition (specification, Clock-path transition)
+set_max_transition -clock_path 64 [all_clocks]
+
 # MODE
 
 # Functional mode: every root scan mux passes its functional clock, and scan flops and clock gates

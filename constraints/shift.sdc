@@ -9,6 +9,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_clock_uncertainty -setup 100 [get_clocks scan_clk]  ;# 1% of the period for the tester's jitter
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
+# Clock-path transition (specification, Clock-path transition)
+set_max_transition -clock_path 64 [all_clocks]
+
 # MODE
 
 # Shift mode: every root scan mux selects scan_clk and the divider is held. Scan flops take scan

@@ -101,6 +101,19 @@ foreach inst $divider_insts {
   }
 }
 
+proc is_macro_gate {gate} {
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # CLOCK PATH CELLS IN SLVT
 # The root mux, the divided clocks' muxes and the decoder's clock gates stand in every divided
 # clock path ahead of the tree, and the RTL gives them in RVT. Their SLVT twins share the
@@ -114,6 +127,11 @@ foreach inst [$block getInsts] {
   }
   if {![regsub {_R$} $master_name _SL twin_name]} {
     continue
+  }
+  # A decoder gate drives the root of a whole subtree, which an x1 gate edges at over 130 ps
+  # at SS. The macro gates are sized when they are hung.
+  if {[regexp $clock_gate_cells $master_name] && ![is_macro_gate $inst]} {
+    set twin_name $decoder_gate_cell
   }
   set twin [$db findMaster $twin_name]
   if {$twin eq "NULL"} {
@@ -147,6 +165,8 @@ foreach inst $divider_insts {
 }
 
 # TREE
+# The tree builder takes the clock-path limit from the constraints, and its buffer sizing gets it too.
+configure_cts_characterization -max_slew [clock_path_limit $::env(SDC_FUNC)]
 clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers -max_skew $tree_max_skew \
   -no_gate_clones {*}$::env(CTS_TOOL_ARGS)
 detailed_placement
@@ -157,9 +177,10 @@ foreach entry $divider_clocks {
 }
 
 # MACRO CLOCK BRANCHES
-# Each pin hangs as parent, gate, pin buffer, pin, fed from the parent of the nearest leaf buffer.
-# A macro clock pin loads like some fifty flops, so its buffer of its own keeps its slew and
-# delay near a leaf's.
+# Each pin hangs as feed net, gate, pin buffer, pin, fed from the parent of the nearest leaf
+# buffer. The gate stands beside the driver of its feed net and the pin buffer beside the pin. A
+# macro clock pin loads like some fifty flops, so its buffer of its own keeps its slew and delay
+# near a leaf's.
 set macro_hung [hang_macro_clocks $block $sram_clocks \
   [expr {$macro_pin_buffer eq "" ? "" : [$db findMaster $macro_pin_buffer]}] \
   [expr {$macro_gate_cell eq "" ? "" : [$db findMaster $macro_gate_cell]}]]
@@ -222,10 +243,28 @@ estimate_parasitics -placement
 report_insertion "clock tree"
 
 # MACRO PINS AT THE REGISTER MEAN
-# The gate and the pin buffer come after the leaf level, so a macro pin may come in later than its
-# domain's registers. Such a gate is fed one level higher, and again while it stays late.
+# A gate beside its feed drives up to 100 um of wire to its pin buffer. Where that edge is slower
+# than the clock-path limit less a reserve for routing, a repeater goes midway. The gate and the
+# pin buffer come after the leaf level, so a macro pin may come in later than its domain's
+# registers. Such a gate is fed one level higher, and again while it stays late, and the branches
+# are checked for slew after each move.
+set repeat_limit [expr {[clock_path_limit $::env(SDC_FUNC)] * $clock_path_aim}]
+set repeater [$db findMaster $macro_repeater]
 set raised 0
-for {set round 0} {$round < $macro_raise_rounds} {incr round} {
+set repeated 0
+for {set round 0} {$round <= $macro_raise_rounds} {incr round} {
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set added [repeat_macro_clocks $macro_hung $repeat_limit $repeater]
+    if {$added == 0} {
+      break
+    }
+    incr repeated $added
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  if {$round == $macro_raise_rounds} {
+    break
+  }
   set moved [raise_late_macro_clocks $macro_hung $macro_clock_late]
   if {$moved == 0} {
     break
@@ -235,6 +274,7 @@ for {set round 0} {$round < $macro_raise_rounds} {incr round} {
   incr raised $moved
 }
 puts "clock tree: macro clock gates fed a level higher $raised times"
+puts "clock tree: $repeated repeaters on macro clock branches"
 report_macro_clocks "macro clocks" $macro_hung
 
 # CLK_FAST UP TO ITS ALLOCATION
@@ -261,6 +301,7 @@ while {[lindex [clock_arrivals clk_fast registers] 3] < $fast_pad_to} {
 }
 detailed_placement
 puts "clock tree: $pads buffers ahead of the clk_fast tree"
+set fast_pads $pads
 
 # CLK_HALF TOWARDS CLK_QTR
 # The clk_qtr tree is deeper and its clock gates add a stage, so clk_half comes in ahead of it by
@@ -336,7 +377,7 @@ dict for {mux clock} $scan_clock_muxes {
   dict set latency $mux [expr {[lindex [clock_arrivals $clock registers] 3] - $mux_arrival}]
 }
 set slowest [tcl::mathfunc::max {*}[dict values $latency]]
-set step [expr {$pads > 0 ? ([lindex [clock_arrivals clk_fast registers] 3] - $unpadded) / $pads : 17.0}]
+set step [expr {$fast_pads > 0 ? ([lindex [clock_arrivals clk_fast registers] 3] - $unpadded) / $fast_pads : 17.0}]
 
 set ring_location [[$block findInst $ring_clock_root] getLocation]
 set root_location [[$block findInst $fast_clock_root] getLocation]
@@ -365,6 +406,70 @@ dict for {mux iterm} $mux_pins {
 detailed_placement
 puts "scan clock: [llength $scan_clock_cells] repair cells replaced by a fork with an arm to each mux"
 
+# SCAN CLOCK SLEW
+# The fork is built to the clock-path limit at SS, though in functional mode scan_clk is no clock.
+# A buffer beside the pin drives the wire to the fork, and a net of the fork whose load still
+# sees more than the limit less its reserve gets a repeater midway. Every new cell is dont_touch.
+set pin_box [[lindex [[$block findBTerm $scan_clock_port] getBPins] 0] getBBox]
+set fork_input [get_pins scan_clock_fork/A]
+$fork_buffer setDoNotTouch 0
+insert_buffer -buffer_cell $fast_pad_buffer -load_pins [list $fork_input] \
+  -location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}] \
+    [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]] \
+  -buffer_name scan_clock_port -net_name scan_clock_port_net
+detailed_placement
+estimate_parasitics -placement
+set scan_repeaters 0
+for {set round 0} {$round < 3} {incr round} {
+  set added 0
+  set pending [list [[$block findBTerm $scan_clock_port] getNet]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    set driver [net_driver $net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set slew [get_property [sta::find_pin [$iterm getName]] slew_max]
+      if {$driver ne "" && $slew > $repeat_limit} {
+        lassign [$driver getLocation] x0 y0
+        lassign [$inst getLocation] x1 y1
+        set micron [$block getDbUnitsPerMicron]
+        set name scan_clock_repeat_[regsub -all {[^A-Za-z0-9]+} [$iterm getName] _]
+        set touch [$inst isDoNotTouch]
+        $net setDoNotTouch 0
+        $inst setDoNotTouch 0
+        insert_buffer -buffer_cell $fast_pad_buffer -load_pins [list [get_pins [$iterm getName]]] \
+          -location [list [expr {($x0 + $x1) / 2.0 / $micron}] [expr {($y0 + $y1) / 2.0 / $micron}]] \
+          -buffer_name $name -net_name ${name}_net
+        $inst setDoNotTouch $touch
+        puts [format "scan clock: %.1f ps at %s, repeater added" $slew [$iterm getName]]
+        incr added
+      } elseif {[is_tree_cell $inst]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+  incr scan_repeaters $added
+  detailed_placement
+  estimate_parasitics -placement
+}
+foreach inst [$block getInsts] {
+  if {[string match scan_clock_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
+puts "scan clock: a buffer at the pin and $scan_repeaters repeaters"
+
 # The port budgets count from the mean clock arrival at the port registers, which only the built
 # and padded tree gives, so the constraints are read again.
 read_sdc $::env(SDC_FUNC)
@@ -372,6 +477,23 @@ estimate_parasitics -placement
 report_clock_skew
 report_insertion "clock tree"
 report_corner_slacks "clock tree"
+
+# SPARE FLOPS
+# The tree has given every spare flop a leaf and the chains are stitched, so from here on no repair
+# may touch them.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst findITerm SI] ne "NULL"} {
+    set clock [[$inst findITerm CLK] getNet]
+    set driver [net_driver $clock]
+    if {$driver eq "" || ![is_tree_cell $driver]} {
+      error "spare flop [$inst getName] is clocked from [$clock getName], which no tree buffer drives"
+    }
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "clock tree: $spare_flops spare flops on leaf nets, dont_touch from here on"
 
 # REPAIR
 repair_design

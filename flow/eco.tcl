@@ -107,7 +107,8 @@ foreach entry [lsort -real -decreasing -index 1 $late_pins] {
       break
     }
   }
-  if {$padding eq ""} {
+  # A padding right behind a clock gate stays, since the gate would then drive its loads itself.
+  if {$padding eq "" || [tree_driver [[$padding findITerm A] getNet]] eq ""} {
     continue
   }
   set delay [expr {[get_property [get_pins [$padding getName]/Y] arrival_max_rise] - \

@@ -1,14 +1,7 @@
 # MACRO CLOCK PINS
-# Every macro clock pin has a clock gate of its own, whose output drives that pin alone. The tree
-# builder would put the macros on a tree of their own, clocked far ahead of the registers, which
-# costs hold buffers at every macro input, and a gate joined straight to a 25 fF macro clock pin
-# gives about 250 ps of pin slew at SS. So each pin and its gate are taken off their nets before
-# the tree is built, and afterwards each pin is hung on the register tree as parent, gate, pin
-# buffer, pin, with the gate and the buffer beside the pin. The tree is balanced at the macro pin:
-# where a pin still comes in late, its gate is fed from one level higher.
-#
-# The procedures use net_driver, net_input_of, is_tree_cell, tree_root and tree_leaf_nets of the
-# script that sources this file.
+# The tree builder would clock the macros far ahead of the registers, which costs hold buffers at
+# every macro input, so each pin and its gate leave their nets until the tree is built. The
+# procedures below use the tree-walking procedures of cts.tcl.
 
 # Takes every macro clock pin, and the gate that drives it alone, off its net. Returns a list of
 # {pin gate root}: gate is "" for a pin without a gate of its own, and root is the net that fed the
@@ -214,4 +207,47 @@ proc report_macro_clocks {title hung} {
       [[$iterm getInst] getName] [[$iterm getMTerm] getName] $clock $arrival \
       [expr {$arrival - [dict get $means $clock]}] [expr {$gate eq "" ? "none" : [$gate getName]}]]
   }
+}
+
+# Splits every net on a macro pin's branch, from the gate down to the pin buffer, whose load pin
+# sees more slew than limit ps, by a repeater midway between its driver and its load. The timer
+# must hold the tree's parasitics. Returns the number of repeaters added.
+proc repeat_macro_clocks {hung limit master} {
+  set added 0
+  foreach entry $hung {
+    lassign $entry iterm gate buffer
+    if {$gate eq "" || $buffer eq ""} {
+      continue
+    }
+    set net [[$gate findITerm GCLK] getNet]
+    while {$net ne "NULL"} {
+      set load ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isInputSignal]} {
+          set load $candidate
+        }
+      }
+      if {$load eq ""} {
+        break
+      }
+      set slew [get_property [sta::find_pin [$load getName]] slew_max]
+      if {$slew > $limit} {
+        lassign [[net_driver $net] getLocation] x0 y0
+        lassign [[$load getInst] getLocation] x1 y1
+        set micron [[ord::get_db_block] getDbUnitsPerMicron]
+        set name clkbuf_macro_repeat_[regsub -all {[^A-Za-z0-9]+} [$load getName] _]
+        insert_buffer -buffer_cell $master -load_pins [list [get_pins [$load getName]]] \
+          -location [list [expr {($x0 + $x1) / 2.0 / $micron}] [expr {($y0 + $y1) / 2.0 / $micron}]] \
+          -buffer_name $name -net_name ${name}_net
+        puts [format "macro clocks: %.1f ps at %s, repeater added" $slew [$load getName]]
+        incr added
+        break
+      }
+      if {[$load getInst] eq $buffer} {
+        break
+      }
+      set net [[[$load getInst] findITerm Y] getNet]
+    }
+  }
+  return $added
 }

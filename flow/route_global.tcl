@@ -87,8 +87,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # in shift mode on the global routes, each arm gains or loses buffers until the mean arrival at its
 # registers is within half a buffer of that at the ring_clk registers, which hold most port paths.
 # The clk_fast registers are aimed a little earlier. Their ingress inputs have the tightest setup
-# of the functional mode, and a hold buffer that shift mode asked for there would break it. The
-# timer drops the functional constraints when it reads these, so this comes last.
+# of the functional mode, and a hold buffer that shift mode asked for there would break it. Where a
+# tree comes in later than its aim and its arm is down to one buffer, the ring_clk arm grows
+# instead, and the others follow it in the next round. The timer drops the functional constraints
+# when it reads these, so this comes last.
 set domain_pins [dict create]
 dict for {mux clock} $scan_clock_muxes {
   dict set domain_pins $mux [get_pins -of_objects [all_registers -clock $clock] -filter "is_register_clock==1"]
@@ -114,9 +116,18 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     if {$lead > $balance_step / 2} {
       grow_scan_arm $mux
       incr changes
-    } elseif {$lead < -$balance_step / 2 && [shrink_scan_arm $mux]} {
-      incr changes
+    } elseif {$lead < -$balance_step / 2} {
+      if {[shrink_scan_arm $mux]} {
+        incr changes
+      } else {
+        set ring_late 1
+      }
     }
+  }
+  if {[info exists ring_late]} {
+    grow_scan_arm $ring_clock_root
+    incr changes
+    unset ring_late
   }
   detailed_placement
   global_route -end_incremental

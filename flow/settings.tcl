@@ -121,6 +121,35 @@ set ingress_regions {
 set ingress_region_depth  30
 set ingress_region_margin 6
 
+# SPARES
+# A group of spare cells for metal-only changes (specification, Spare cells). The kit has no 2:1
+# mux, so AOI22 with an inverter serves as one.
+set spare_group {
+  INVx2_ASAP7_75t_R   3
+  BUFx4f_ASAP7_75t_R  1
+  NAND2x1_ASAP7_75t_R 2
+  NOR2x1_ASAP7_75t_R  2
+  AOI22x1_ASAP7_75t_R 1
+  AO22x1_ASAP7_75t_R  1
+  MAJx2_ASAP7_75t_R   3
+  XNOR2x1_ASAP7_75t_R 1
+  SDFHx1_ASAP7_75t_L  1
+}
+# The design's own ties are LVT, so that the placement's tie repair never meets a spare's.
+set spare_tie           TIELOx1_ASAP7_75t_R
+set spare_pitch         45   ;# um, grid over the band
+set spare_dense_pitch   22   ;# um, grid over each control unit
+set spare_dense_units   {u_reg_ring u_reg_bridge u_buffer_control u_clock_reset}
+set spare_domain_radius 20   ;# um, around a group, for its flop's clock domain
+set spare_min_flops     4    ;# spare flops at least in each clock domain
+set spare_flop_share    1000 ;# and one for each this many registers of the domain
+# Ring ports whose stages get a group beside them, 10 um inside their edge, level with their pins
+set spare_port_groups   {ing_in_* west ing_out_* east pix_in_* west pix_out_* east}
+set spare_port_inset    10
+# A change the size of ECO 1, mapped onto spares (specification, Spare cells), near its registers
+set spare_status_registers {u_reg_ring.underrun_seen* u_reg_ring.uncorrectable_seen* u_reg_ring.status_reference*}
+set spare_eco_need {INV 39 MAJ 32 NAND2 3 NOR2 6 AO 5 ring_clk 3}
+
 # CLOCK TREE TRIAL
 set cts_root_buffer  BUFx12_ASAP7_75t_L
 set cts_buffers      {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
@@ -164,6 +193,18 @@ proc report_utilization {title} {
   }
   puts [format "%s: utilization %.2f%% (cells, taps and macros over the core)" $title \
     [expr {100.0 * $area / (double([$core dx]) * [$core dy])}]]
+}
+
+# The clock-path transition limit that a mode's constraints set, in ps
+proc clock_path_limit {sdc} {
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  set limits [regexp -all -inline -line {^\s*set_max_transition\s+-clock_path\s+([0-9.]+)\s+\[all_clocks\]} $text]
+  if {[llength $limits] != 2} {
+    error "$sdc sets the clock-path transition [expr {[llength $limits] / 2}] times, not once"
+  }
+  return [lindex $limits 1]
 }
 
 # CORNERS
@@ -281,10 +322,15 @@ set clock_gate_count      34  ;# 6 in the decoder and one on each of the 28 macr
 # comes in more than macro_clock_late ps after its domain's register mean at SS has its gate fed
 # one level higher, for up to macro_raise_rounds rounds.
 set macro_gate_cell       ICGx5_ASAP7_75t_SL
+set decoder_gate_cell     ICGx4_ASAP7_75t_SL
 set macro_pin_buffer      BUFx24_ASAP7_75t_SL
 set macro_gate_place      feed
 set macro_clock_late      12
 set macro_raise_rounds    3
+# Macro branches and the scan clock fork are built to this share of the clock-path limit on
+# placement estimates, and the rest is left for routing.
+set clock_path_aim        0.85
+set macro_repeater        BUFx12f_ASAP7_75t_SL
 set divider_inverter_cell INVx4_ASAP7_75t_SL
 set tree_root_buffer      BUFx24_ASAP7_75t_SL
 set tree_buffers          {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
@@ -377,9 +423,9 @@ proc shrink_scan_arm {mux} {
 # pin access.
 set route_adjustments {M2 0.5 M3 0.3 M4-M7 0.2}
 set route_iterations  100
-set balance_rounds    6
+set balance_rounds    10
 set balance_step      17  ;# ps, one pad buffer in an arm of the scan clock fork at SS
-set shift_fast_lead   15  ;# ps, clk_fast registers ahead of the ring_clk ones in shift mode
+set shift_fast_lead   20  ;# ps, clk_fast registers ahead of the ring_clk ones in shift mode, at SS
 
 # The scan enable tree is sized by hand, up to 20% under the SE pins' slew limit of 320 ps.
 set scan_enable_slew  250

@@ -6,7 +6,7 @@ FINAL_DB       ?= $(FLOW_DIR)/9_final.odb
 FINAL_SPEF     ?= $(FLOW_DIR)/9_final.spef
 REPORT_TIMEOUT ?= 1800
 
-.PHONY: report-clocks report-domains report-cells signoff-scripts report-clocks-trial report-macro-branches macro-branches report-macro-branches-final
+.PHONY: report-clocks report-domains report-cells report-clock-slew check-spares spare-trial signoff-scripts report-clocks-trial report-macro-branches macro-branches report-macro-branches-final
 
 # Runs scripts/$(1).tcl once for each corner in $(2), each in a session of its own. A session
 # that ends without its verdict line gets a CHECK FAIL line and the end of its log.
@@ -41,9 +41,19 @@ report-domains:
 report-cells:
 	$(call run_report,report_cells,final)
 
+# Clock-path slew at every pin of the clock network, each corner in each mode
+SLEW_CORNERS ?= ss-func ss-shift tt-func tt-shift ff-func ff-shift
+
+report-clock-slew:
+	$(call run_report,report_clock_slew,$(SLEW_CORNERS))
+
+check-spares:
+	$(call run_report,check_spares,final)
+
 # MACRO CLOCK TRIAL
 # The macro clock branches on the placed database with the built tree, before routing: pin slew at
-# TT, hold at the macro inputs at FF, and insertion and skew with the macro pins at SS.
+# TT, hold at the macro inputs at FF, insertion and skew with the macro pins at SS, clock-path slew
+# at SS in both modes, and the spare cells after the tree and its repairs.
 TRIAL_DIR ?= $(BUILD)/reports/trial
 
 .PHONY: macro-clock-trial
@@ -52,6 +62,9 @@ macro-clock-trial: $(FLOW_DIR)/5_cts.odb
 	@failed=""; \
 	$(MAKE) --no-print-directory report-clocks-trial || failed="$$failed clocks"; \
 	$(MAKE) --no-print-directory report-macro-branches || failed="$$failed branches"; \
+	$(MAKE) --no-print-directory report-clock-slew REPORT_DIR=$(TRIAL_DIR) FINAL_DB=$(FLOW_DIR)/5_cts.odb \
+	  FINAL_SPEF=placement SLEW_CORNERS="ss-func ss-shift" || failed="$$failed slew"; \
+	$(MAKE) --no-print-directory check-spares REPORT_DIR=$(TRIAL_DIR) FINAL_DB=$(FLOW_DIR)/5_cts.odb || failed="$$failed spares"; \
 	if [ -n "$$failed" ]; then echo "macro-clock-trial: CHECK FAIL ($${failed# })"; exit 1; fi; \
 	echo "macro-clock-trial: CHECK PASS"
 
@@ -74,7 +87,7 @@ report-macro-branches-final:
 # placed stage whenever a flow input has changed.
 signoff-scripts:
 	@failed=""; \
-	for target in report-clocks report-domains report-cells; do \
+	for target in report-clocks report-domains report-cells report-clock-slew check-spares; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	mkdir -p $(REPORT_DIR); \
@@ -83,3 +96,12 @@ signoff-scripts:
 	cat $(REPORT_DIR)/check_floorplan.log 2>/dev/null || true; \
 	if [ -n "$$failed" ]; then echo "signoff-scripts: CHECK FAIL ($${failed# })"; exit 1; fi; \
 	echo "signoff-scripts: CHECK PASS"
+
+# SPARE TRIAL
+# The sign-off command's logic checks on the placed netlist, which already holds the spare cells
+# and the chains, so that a spare that a check cannot accept is found before routing.
+SPARE_TRIAL_CHECKS ?= equiv,rtl,structure,constrained,crossings
+
+spare-trial: $(FLOW_DIR)/4_place.def
+	$(SIGNOFF) run signoff/$(TOP).toml --only $(SPARE_TRIAL_CHECKS) -D layout=$(FLOW_DIR)/4_place \
+	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/spare-trial

@@ -74,7 +74,7 @@ if {[llength $clock_pins] != 28} {
 say ""
 say "Macro clock branches at [string toupper $corner], func mode, $database with [expr {$estimated ? "placement estimates" : $spef}]"
 if {$corner eq "tt"} {
-  # Slew at each macro clock pin, and the gate and pin buffer ahead of it
+  # Slew at each macro clock pin, and the worst at the inputs of its pin buffer and repeaters
   say [format "%-58s %-9s %8s %8s %7s  %s" pin clock "slew ps" "gate in" limit result]
   set worst 0
   foreach pin $clock_pins {
@@ -83,14 +83,24 @@ if {$corner eq "tt"} {
     set slew [get_property $pin slew_max]
     set net [get_nets -of_objects $pin]
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    # Up from the pin buffer through any repeaters to the gate, with the worst slew at their inputs
     set gate_slew "-"
+    set branch_slew 0
     set driver_cell [get_cells -of_objects $driver]
-    set buffer_input [get_pins -quiet -of_objects $driver_cell -filter "direction == input"]
-    if {[llength $buffer_input] == 1} {
-      set gated [get_nets -of_objects $buffer_input]
-      set gate_output [get_pins -quiet -of_objects $gated -filter "direction == output"]
-      if {$gate_output ne "" && [regexp {^ICG} [get_property [get_cells -of_objects $gate_output] ref_name]]} {
-        set gate_slew [format %.1f [get_property $buffer_input slew_max]]
+    for {set depth 0} {$depth < 4} {incr depth} {
+      set buffer_input [get_pins -quiet -of_objects $driver_cell -filter "direction == input"]
+      if {[llength $buffer_input] != 1 || ![regexp {^BUF} [get_property $driver_cell ref_name]]} {
+        break
+      }
+      set branch_slew [expr {max($branch_slew, [get_property $buffer_input slew_max])}]
+      set gate_output [get_pins -quiet -of_objects [get_nets -of_objects $buffer_input] -filter "direction == output"]
+      if {$gate_output eq ""} {
+        break
+      }
+      set driver_cell [get_cells -of_objects $gate_output]
+      if {[regexp {^ICG} [get_property $driver_cell ref_name]]} {
+        set gate_slew [format %.1f $branch_slew]
+        break
       }
     }
     if {$gate_slew eq "-"} {

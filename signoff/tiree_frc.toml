@@ -2,10 +2,15 @@ include = ["signoff/tiree_frc.limits.toml", "signoff/tiree_frc.power.toml"]
 design = "design.json"
 patience = 3
 
+# The layout judged: the final one, or with -D layout=build/flow/4_place the placed one, for a trial
+# of the logic checks before routing.
+[vars]
+layout = "build/flow/9_final"
+
 [files]
 synth = "build/synth/tiree_frc.v"
-def = "build/flow/9_final.def"
-gds = "build/flow/9_final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
