@@ -91,13 +91,13 @@ Each chain holds the flops of one clock domain, so no chain needs a lockup latch
 ========= ======= ============= ============
 Domain    Chains  Flops         Chain length
 ========= ======= ============= ============
-clk_fast  2       1,037         518, 519
-clk_half  5       4,899         979 to 980
-clk_qtr   7       5,912         844 to 845
-ring_clk  2       1,040         520, 520
+clk_fast  2       1,041         520, 521
+clk_half  5       4,922         984, 985
+clk_qtr   7       5,920         845, 846
+ring_clk  2       1,046         523, 523
 ========= ======= ============= ============
 
-The table is that of release 1.2 (run 18), whose ring_clk domain has the three flops of the status event flags. The chains invert (the scan flop has only an inverted output), and the final netlist's chain order is in ``build/flow/scan_chains.txt``. scan_in and scan_out are timed against scan_clk with half of the 10 ns period left to the chip and the tester on each side. scan_mode and scan_en are held constant in each timing mode and are not timed as signals, so the tester must change them only while scan_clk is stopped, at least one scan_clk period from its edges.
+The table is that of release 1.3 (run 19), whose chains also hold the 41 spare flops (4, 23, 8 and 6 in the order of the table), and whose ring_clk domain has the three flops of the status event flags. The chains invert (the scan flop has only an inverted output), and the final netlist's chain order is in ``build/flow/scan_chains.txt``. scan_in and scan_out are timed against scan_clk with half of the 10 ns period left to the chip and the tester on each side. scan_mode and scan_en are held constant in each timing mode and are not timed as signals, so the tester must change them only while scan_clk is stopped, at least one scan_clk period from its edges.
 
 Power feed
 ----------
@@ -106,12 +106,14 @@ The tile's grid has straps on M5 and M6 and a mesh on M7 to M9, with signals kep
 
 The keep-out at about (111, 297) um inside the tile is reserved for the thermal and process monitor. It has no cells, no rails and no routing on M1 to M4. The tile's signals and power cross it on M5 and above.
 
-Releases 1.1 and 1.2
---------------------
+Releases 1.1 to 1.3
+-------------------
 
 Release 1.1 is release 1.0 with the status event flags (see the interface, Status flags), added by an ECO on the routed database of 1.0. Release 1.2 has the function of 1.1 in its RTL and gates each SRAM macro clock pin by the macro's own accesses (specification, Macro clock gating). It is a new layout on the same floorplan. Nothing changes at the tile's boundary in either release: the ports, pins, pin order, outline and ring budgets are those of 1.0, and ``make handoff`` checks that the LEF's pins equal those of 1.1, which ``doc/results/tiree_frc_1.1_pins.lef`` keeps. Chip integration can take the views of 1.2 as a drop-in for those of 1.1.
 
 The clock gates sit inside the tile, so the timing model's arcs at the ports are those of a new layout, not of 1.1, and the port budgets are met again by sign-off. The tile draws less power on the workload (sign-off power, run 18), and the IR analysis feeds it as before.
+
+Release 1.3 lays out the RTL of 1.2 again with 656 spare cells in the base layers (specification, Spare cells), and again keeps the ports, pins, pin order and outline. A fix after tape-out can then be made in the metal masks alone: it connects spare cells by wires and vias on M1 to M7, and leaves every base cell's master and place and the fill as they are. Such a change is signed off at the tile with the base layers frozen, and its new views replace the tile's in every one of the 24 places.
 
 Hand-off views
 --------------

@@ -48,9 +48,11 @@ def main():
         problems.append(f"... {len(unmatched) - 10} more unmatched patterns")
 
     # SAME CONSTRAINTS
+    # The timer writes per-clock lines, such as a limit set on all clocks, in the order in which
+    # the session holds its clocks, so the read-back files are compared line for line as sets.
     mine = constraints(arguments.handoff + ".written.sdc")
     theirs = constraints(arguments.project + ".written.sdc")
-    if mine != theirs:
+    if sorted(mine) != sorted(theirs):
         extra = [line for line in mine if line not in theirs]
         missing = [line for line in theirs if line not in mine]
         problems.append(f"read back, the constraints differ: {len(missing)} only in the project's, {len(extra)} only "
