@@ -306,14 +306,14 @@ if {$setup_worst < $eco_setup_target || $hold_worst < $eco_hold_target || $limit
 # the margin left (run 18).
 set shift_hold [expr {min([hold_slack shift_fast], [hold_slack shift_slow])}]
 puts [format "eco: shift mode hold WNS %.1f ps at FF, %.1f ps at SS" [hold_slack shift_fast] [hold_slack shift_slow]]
-if {$shift_hold < $eco_hold_target} {
+if {$shift_hold < $eco_shift_hold_target} {
   if {!$repaired} {
     global_route -start_incremental
     incr repaired
   }
   set slower_buffers [get_lib_cells $eco_shift_hold_dont_use]
   set_dont_use $slower_buffers
-  repair_timing -hold -hold_margin $eco_hold_target -setup_margin $eco_shift_hold_setup_margin {*}$::env(ECO_HOLD_ARGS)
+  repair_timing -hold -hold_margin $eco_shift_hold_target -setup_margin $eco_shift_hold_setup_margin {*}$::env(ECO_HOLD_ARGS)
   unset_dont_use $slower_buffers
   set_dont_use $::env(DONT_USE)
 }

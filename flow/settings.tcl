@@ -496,6 +496,11 @@ set eco_hold_setup_margin 25
 # these. On the frozen-pin layout of run 18 a margin of 15 ps left the ingress inputs at 2.7 ps of
 # shift-mode hold at FF; 12 ps gave 7.3 ps there and 12.0 ps of clk_fast setup at SS.
 set eco_shift_hold_setup_margin 12
+# Shift-mode port delays count from the register nearest the mean arrival of all trees. With both
+# corners loaded the flow's timer takes a register some 5 ps earlier at FF than sign-off does, one
+# corner at a time, so shift-mode hold is repaired to a higher target (run 19: 8.1 ps here, 3.2 ps
+# at sign-off, on the ingress inputs).
+set eco_shift_hold_target 13
 set eco_shift_hold_dont_use {*/BUF*_ASAP7_75t_R */BUF*_ASAP7_75t_L}
 # The buffer that a port gets where it meets logic
 set eco_port_buffer BUFx2_ASAP7_75t_R
