@@ -178,7 +178,7 @@ Release 1.3 adds spare cells for metal-only changes and a clock-path transition 
      - None run, as for S4.
    * - S7. On the first spare layout clk_fast had 3 spare flops, none within 40 um of the ring ports' stages and the nearest 160 um from stage 3, and clk_qtr had 6 for 5,918 registers.
      - medium
-     - A group stands beside the stages of each ring port, and each domain keeps at least 4 spare flops and one for each 1,000 of its registers (4 on clk_fast, 8 on clk_qtr).
+     - A group stands beside the stages of each ring port, and each domain keeps at least 4 spare flops and one for each 1,000 of its registers (4 on clk_fast, 8 on clk_qtr). The group beside the ingress outputs takes the domain of the registers around it, clk_qtr, so stage 3 still has no clk_fast spare flop nearer than 160 um. That stays open.
      - The spare stage's log and the spare map in the run record.
    * - S8. The reach of a change is bounded by slew before routing: a x1 spare reaches the kit's 320 ps at SS with about 120 um of wire, and a metal-only change has one BUFx4f a group where ECO 1 took 106 repair buffers.
      - medium

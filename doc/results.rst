@@ -74,6 +74,27 @@ clk_qtr   clk_qtr   11,527    677,347   +159.6    +9.4      +31.8     -29.7     
 
 The clk_half pairs now include the 24 frame store gates and the rate buffer's write gate, whose enables are timed by the gates' setup checks at their earlier clock. The worst gate enable has +388.1 ps of setup at SS (frame store buffer A, slice 0; +401.9 ps on the first layout). clk_fast to clk_half setup is +101.6 ps against +241.7 ps in 1.0, and within clk_half +163.1 ps against +286.6 ps, on paths that the new placement laid out afresh. Both worst paths end at registers, not at a gate (the packer's word toggle into the SEC-DED encoder's input, and buffer control's multiplier into its accept flag). The worst clk_fast setup of this table, +10.7 ps, is an ingress input in the flow's extraction; sign-off's worst is rst_n at +5.0 ps. The divided clocks and the reset sequence passed the simulation of the next section on the routed netlist of 1.2 too (``make signoff``, five seeds).
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 lays out the RTL of 1.2 again with spare cells (run 19). The same script on its release layout, from the clean checkout of commit ``da01fd2`` that ``make signoff`` judged:
+
+========= ========= ========= ========= ========= ========= ========= ========= =========
+Launch    Capture   Endpoints Pairs     Setup SS  Hold FF   Hold SS   Skew min  Skew max
+========= ========= ========= ========= ========= ========= ========= ========= =========
+clk_fast  clk_fast  2,086     12,120    +19.3     +13.0     +32.0     -8.3      +7.7
+clk_fast  clk_half  357       805       +207.6    +26.5     +76.0     +34.4     +58.0
+clk_fast  clk_qtr   1         5         +295.1    +34.6     +97.0     +79.5     +81.3
+clk_half  clk_fast  142       372       +152.1    +51.4     +121.4    -41.1     -37.4
+clk_half  clk_half  11,160    159,926   +324.1    +13.0     +36.4     -29.0     +25.3
+clk_half  clk_qtr   455       634       +510.0    +30.6     +107.9    +28.0     +39.9
+clk_qtr   clk_fast  2         2         +381.9    +61.9     +130.6    -81.6     -80.5
+clk_qtr   clk_half  94        838       +425.9    +45.2     +104.9    -40.4     -24.2
+clk_qtr   clk_qtr   11,535    677,355   +259.0    +13.0     +34.6     -18.3     +17.5
+========= ========= ========= ========= ========= ========= ========= ========= =========
+
+The ECO now repairs shift-mode hold to 13 ps in the flow's timer with the functional scenes loaded, so functional hold ends under 13 ps were padded too, and three pairs bottom out at +13.0 ps at FF. The worst clk_fast setup is an ingress input (+19.3 ps here, +19.2 ps at sign-off). clk_half to clk_qtr skew on shared paths is +28.0 to +39.9 ps (1.2: +6.5 to +36.9 ps), within its 60 ps limit; the change was not traced path by path. The divided clocks and the reset sequence passed the simulation of the next section on the routed netlist of 1.3 as well (``make signoff``, five seeds).
+
 Divided clocks
 --------------
 

@@ -2,19 +2,19 @@ name,figure,value
 tiree_frc,bench_ingress_latency,3
 tiree_frc,bench_line_cycles,27
 tiree_frc,bench_pixel_latency,3
-tiree_frc,cell_area_um2,9991.41
+tiree_frc,cell_area_um2,10103.4
 tiree_frc,core_area_um2,92777.5
 tiree_frc,die_area_um2,151826
 tiree_frc,excepted_endpoints,4864
 tiree_frc,exceptions,24
-tiree_frc,hold_slack_ns,0.004274
+tiree_frc,hold_slack_ns,0.007736
 tiree_frc,max_delays_ns,9.081
 tiree_frc,period_ns,0.68025
-tiree_frc,power_mw,56.52
-tiree_frc,setup_slack_ns,0.005015
+tiree_frc,power_mw,55.3998
+tiree_frc,setup_slack_ns,0.019159
 tiree_frc,synth_cells,53154
-tiree_frc,timed_endpoints,54720
-tiree_frc,wire_length_um,778871
+tiree_frc,timed_endpoints,54802
+tiree_frc,wire_length_um,791037
 tiree_frc_eco1,bench_ingress_latency,3
 tiree_frc_eco1,bench_line_cycles,27
 tiree_frc_eco1,bench_pixel_latency,3
