@@ -12,7 +12,7 @@ GATING_TIMEOUT ?= 14400
 # Empty runs the whole workload. N ends the run after N us of it.
 GATING_STOP_US ?=
 
-GATING_BENCH   := tb/tiree_frc_tb.sv
+GATING_BENCH   ?= tb/tiree_frc_tb.sv
 GATING_PROBE   := tests/clocks/macro_gating.sv
 GATING_MODELS   = $(sort $(wildcard rtl/models/*.v))
 
