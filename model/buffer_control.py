@@ -23,6 +23,9 @@ class Control:
     newest: object = None         # N
     writing: object = None        # W while a frame is in progress
     sequence: int = 0
+    staged_hold: bool = False     # CONTROL display_hold on the ring side
+    sent_hold: bool = False       # the bit sent with the last commit
+    display_hold: bool = False    # active display_hold, loaded by every commit that is taken
 
 
 # WRITER
@@ -85,6 +88,9 @@ def panel_row_period(slice_height, line_period):
 
 def frame_choice(control, panel_row_period_value, elapsed):
     """Buffer shown in the next panel frame, decided at fsync_frame. None means black."""
+    displayed = control.displayed
+    if control.display_hold and displayed is not None and control.buffers[displayed].valid:
+        return displayed
     writing = control.writing
     if writing is not None:
         buffer = control.buffers[writing]
@@ -94,7 +100,6 @@ def frame_choice(control, panel_row_period_value, elapsed):
     newest = control.newest
     if newest is not None and control.buffers[newest].valid and newest != control.displayed:
         return newest
-    displayed = control.displayed
     if displayed is not None and control.buffers[displayed].valid:
         return displayed
     return None
@@ -112,6 +117,36 @@ def row_check(control, row):
     if newest is not None and control.buffers[newest].valid and newest != displayed:
         return newest, True, newest
     return None, True, None
+
+
+# CONTROL
+
+def write_control(control, value):
+    """Register write to CONTROL: bit 0 is staged, the other bits are ignored."""
+    control.staged_hold = bool(value & 1)
+
+
+def read_control(control):
+    return 1 if control.staged_hold else 0
+
+
+def send_commit(control):
+    """A write to COMMIT that starts a commit sends the staged bit with the parameter set."""
+    control.sent_hold = control.staged_hold
+
+
+def take_commit(control):
+    """A commit taken by the functional side, accepted or refused, loads the bit that it carries."""
+    control.display_hold = control.sent_hold
+
+
+def ring_reset(control):
+    control.staged_hold = False
+
+
+def functional_reset(control):
+    """rst_n: no buffer is valid, D and N are none and the hold is off. The staged bit stays."""
+    return Control(staged_hold=control.staged_hold, sent_hold=control.sent_hold)
 
 
 # FRAME STORE AND RATE BUFFER

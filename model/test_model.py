@@ -227,6 +227,103 @@ def check_row_check(_):
     expect(bc.row_check(control, 3) == (None, True, None), "first frame falls behind: black and underrun")
 
 
+def check_display_hold(_):
+    control = bc.Control()
+    expect(bc.read_control(control) == 0 and not control.display_hold, "CONTROL resets to 0")
+    bc.write_control(control, 0xFFFFFFFF)
+    expect(bc.read_control(control) == 1, "only bit 0 of CONTROL is written")
+    bc.write_control(control, 0xFFFFFFFE)
+    expect(bc.read_control(control) == 0, "bits above 0 are ignored")
+
+    # no D: the hold changes nothing
+    bc.write_control(control, 1)
+    bc.send_commit(control)
+    bc.take_commit(control)
+    expect(bc.frame_choice(control, 100, 0) is None, "black without D under the hold")
+    bc.start_frame(control, 135)
+    control.buffers[0].rows_written = 10
+    expect(bc.frame_choice(control, 100, 10 * 100) == 0, "frame read while written taken without D")
+    control.displayed = 0
+    bc.finish_frame(control)
+
+    # D held against N and against a frame read while written
+    bc.start_frame(control, 135)
+    bc.finish_frame(control)
+    expect(control.newest == 1 and bc.frame_choice(control, 100, 0) == 0, "N not taken under the hold")
+    expect(bc.start_frame(control, 135) == 2, "writer keeps off D and N under the hold")
+    control.buffers[2].rows_written = 134
+    expect(bc.frame_choice(control, 100, 134 * 100) == 0, "frame read while written not taken under the hold")
+    bc.finish_frame(control)
+    expect(control.sequence == 3 and control.buffers[2].sequence == 3, "frames complete under the hold")
+
+    # a write between the send and the take changes only the staged bit
+    bc.write_control(control, 0)
+    bc.send_commit(control)
+    bc.write_control(control, 1)
+    bc.take_commit(control)
+    expect(not control.display_hold and bc.read_control(control) == 1, "a commit carries the bit staged when it was sent")
+    bc.send_commit(control)
+    bc.take_commit(control)
+
+    # staged only, then taken by a commit
+    bc.write_control(control, 0)
+    expect(bc.frame_choice(control, 100, 0) == 0 and bc.read_control(control) == 0, "staged 0 is not active")
+    bc.send_commit(control)
+    bc.take_commit(control)
+    expect(bc.frame_choice(control, 100, 0) == 2, "first decision after the hold takes N")
+
+    # ring_rst_n clears the staged bit only, rst_n the active bit only
+    control.displayed = 2
+    bc.write_control(control, 1)
+    bc.send_commit(control)
+    bc.take_commit(control)
+    bc.ring_reset(control)
+    expect(control.display_hold and bc.read_control(control) == 0, "ring_rst_n leaves the active hold")
+    bc.write_control(control, 1)
+    control = bc.functional_reset(control)
+    expect(not control.display_hold and bc.read_control(control) == 1, "rst_n leaves the staged bit")
+    bc.send_commit(control)
+    bc.take_commit(control)
+    expect(control.display_hold and bc.frame_choice(control, 100, 0) is None, "hold after rst_n, no D")
+
+    # fallback under the hold: the row check is unchanged and the new D is held
+    control.buffers[0] = bc.Buffer(valid=True, complete=True, rows_written=135, sequence=1, rows_per_frame=135)
+    control.buffers[1] = bc.Buffer(valid=True, complete=False, rows_written=1, sequence=0, rows_per_frame=135)
+    control.newest = 0
+    control.writing = 1
+    control.displayed = 1
+    expect(bc.row_check(control, 1) == (0, True, 0), "fallback to N under the hold")
+    control.displayed = 0
+    control.buffers[1].rows_written = 135
+    bc.finish_frame(control)
+    expect(control.newest == 1 and bc.frame_choice(control, 100, 0) == 0, "fallback buffer held")
+    control.buffers[0] = bc.Buffer(valid=True, complete=False, rows_written=1, sequence=0, rows_per_frame=135)
+    control.newest = None
+    control.writing = 0
+    expect(bc.row_check(control, 1) == (None, True, None), "black fallback without N under the hold")
+
+    # Each tile takes its own commit, so a decision between the commits of
+    # two tiles splits the panel.
+    tiles = [bc.Control(), bc.Control()]
+    for tile in tiles:
+        bc.start_frame(tile, 135)
+        bc.finish_frame(tile)
+        tile.displayed = 0
+        bc.start_frame(tile, 135)
+        bc.finish_frame(tile)
+        bc.write_control(tile, 1)
+        bc.send_commit(tile)
+    bc.take_commit(tiles[0])
+    expect([bc.frame_choice(tile, 100, 0) for tile in tiles] == [0, 1], "decision between the commits of two tiles")
+
+    # default off: choices as without CONTROL
+    control = bc.Control()
+    bc.write_control(control, 1)
+    bc.start_frame(control, 135)
+    bc.finish_frame(control)
+    expect(bc.frame_choice(control, 100, 0) == 0, "a staged hold alone changes no choice")
+
+
 def check_rate_buffer(_):
     expect(bc.rate_entries_per_row(8) == 60 and bc.rate_entry_base(3, 16) == 360, "entries per slice row")
     expect(bc.fetch_fits(124, 0) and not bc.fetch_fits(125, 0), "fetch only below released + 128")
@@ -269,7 +366,7 @@ def check_cases(root):
 CHECKS = [
     check_reset_registers, check_colour, check_required_size, check_rate_control, check_zero_slice,
     check_ones_slice, check_slice_isolation, check_encoder_round_trip, check_encoder_fit,
-    check_writer_choice, check_acceptance, check_frame_choice, check_row_check, check_rate_buffer,
+    check_writer_choice, check_acceptance, check_frame_choice, check_row_check, check_display_hold, check_rate_buffer,
     check_cases,
 ]
 
