@@ -59,7 +59,7 @@ export TOP PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_LIBS LEF_FILES DONT_USE RTL_FI
 export SYNTH_DIR SYNTH_THREADS FLOW_DIR NETLIST SDC_FUNC SDC_SHIFT SIGNOFF_DIR CTS_TOOL_ARGS ECO_HOLD_ARGS
 
 .PHONY: all synth floorplan pdn scan-swap spares place cts-trial cts route eco final gds power-sources picture picture-spares \
-  picture-routed check-floorplan early equivalence signoff model versions clean FORCE
+  picture-routed check-floorplan early equivalence signoff signoff-base model versions clean FORCE
 
 all: place cts-trial picture check-floorplan
 
@@ -211,7 +211,11 @@ SIGNOFF_OUT  := $(BUILD)/signoff/$(TOP)
 # workload, so sign-off runs its first 20 us (all three kinds of macro access). Empty runs it whole.
 SIGNOFF_GATING_US ?= 20
 
-signoff: $(FLOW_DIR)/9_final.gds $(FLOW_DIR)/9_final.v
+# make signoff judges the current release, 1.4, which is ECO 2 on the base layout of release 1.3.
+# make signoff-base judges the base layout on its own, as release 1.3 was signed off.
+signoff: signoff-eco2
+
+signoff-base: $(FLOW_DIR)/9_final.gds $(FLOW_DIR)/9_final.v
 	rc=0; \
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || rc=1; \
 	$(MAKE) --no-print-directory signoff-scripts || rc=1; \
@@ -238,5 +242,6 @@ include tools/checks.mk
 include tools/scan.mk
 include mk/checks_signoff.mk
 include mk/divided_clocks.mk
+include mk/eco2.mk
 include mk/handoff.mk
 include tools/gating.mk
