@@ -6,7 +6,7 @@ FINAL_DB       ?= $(FLOW_DIR)/9_final.odb
 FINAL_SPEF     ?= $(FLOW_DIR)/9_final.spef
 REPORT_TIMEOUT ?= 1800
 
-.PHONY: report-clocks report-domains report-cells report-clock-slew check-spares spare-trial signoff-scripts report-clocks-trial report-macro-branches macro-branches report-macro-branches-final
+.PHONY: report-clocks report-domains report-cells report-clock-slew check-spares report-spare-paths spare-trial signoff-scripts report-clocks-trial report-macro-branches macro-branches report-macro-branches-final
 
 # Runs scripts/$(1).tcl once for each corner in $(2), each in a session of its own. A session
 # that ends without its verdict line gets a CHECK FAIL line and the end of its log.
@@ -49,6 +49,10 @@ report-clock-slew:
 
 check-spares:
 	$(call run_report,check_spares,final)
+
+# Setup at SS and hold at FF in both modes through the spares that a metal-only change used
+report-spare-paths:
+	$(call run_report,report_spare_paths,ss-func ff-func ss-shift ff-shift)
 
 # MACRO CLOCK TRIAL
 # The macro clock branches on the placed database with the built tree, before routing: pin slew at

@@ -2,6 +2,7 @@ source flow/settings.tcl
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$flow_dir/9_final.odb"}]
 set listing  [expr {[info exists ::env(CHECK_SPARES)] ? $::env(CHECK_SPARES) : "$flow_dir/spares.txt"}]
+set mapping  [expr {[info exists ::env(CHECK_SPARE_MAPPING)] ? $::env(CHECK_SPARE_MAPPING) : ""}]
 
 set report ""
 if {[info exists ::env(CHECK_REPORT)]} {
@@ -20,7 +21,7 @@ proc fail {message} {
   lappend ::failures $message
 }
 
-foreach file [list $database $listing] {
+foreach file [concat [list $database $listing] [expr {$mapping eq "" ? {} : [list $mapping]}]] {
   if {![file exists $file]} {
     error "missing $file"
   }
@@ -67,6 +68,41 @@ if {[llength $spares] == 0} {
   error "$listing lists no spare"
 }
 
+# MAPPING OF A METAL-ONLY CHANGE
+# A used spare must sit on the nets that the mapping gives it, with dont_touch lifted on it and on
+# the tie nets that the mapping names alone. Every other spare stands as placed.
+set used [dict create]
+set moved {}
+set lifted {}
+proc spare {name function args} {
+  set pins [dict create]
+  foreach connection $args {
+    lassign [split $connection =] pin net
+    dict set pins $pin $net
+  }
+  dict set ::used $name $pins
+}
+proc move {name pin from to} { lappend ::moved [list $name $pin $from $to] }
+proc tie {name} { lappend ::lifted $name }
+proc register {spare rtl} {}
+if {$mapping ne ""} {
+  source $mapping
+  if {[dict size $used] == 0} {
+    error "$mapping maps no spare"
+  }
+  say "mapping: [dict size $used] spares used, [llength $moved] base pins moved, [llength $lifted] tie nets lifted"
+}
+foreach line $moved {
+  lassign $line name pin from to
+  set inst [$block findInst $name]
+  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+  if {$iterm eq "NULL"} {
+    fail "mapping: $name/$pin does not exist"
+  } elseif {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $to} {
+    fail "mapping: $name/$pin is not on $to"
+  }
+}
+
 # EACH SPARE
 set groups [dict create]
 set mix [dict create]
@@ -92,8 +128,17 @@ foreach entry $spares {
   if {[$inst getPlacementStatus] ne "FIRM"} {
     fail "$name is [$inst getPlacementStatus], not FIXED"
   }
-  if {![$inst isDoNotTouch]} {
+  if {[dict exists $used $name]} {
+    if {[$inst isDoNotTouch]} {
+      fail "$name is used and still dont_touch"
+    }
+  } elseif {![$inst isDoNotTouch]} {
     fail "$name is not dont_touch"
+  }
+}
+dict for {name pins} $used {
+  if {[$block findInst $name] eq "NULL" || [lsearch -index 1 $spares $name] < 0} {
+    fail "mapping: $name is no spare of the listing"
   }
 }
 
@@ -115,9 +160,16 @@ dict for {group members} $groups {
       set tie_net [$iterm getNet]
     }
   }
-  if {$tie_net eq "" || $tie_net eq "NULL" || ![$tie_net isDoNotTouch]} {
-    fail "group $group: the tie's net is missing or not dont_touch"
+  if {$tie_net eq "" || $tie_net eq "NULL"} {
+    fail "group $group: the tie has no net"
     continue
+  }
+  if {[lsearch -exact $lifted [$tie_net getName]] >= 0} {
+    if {[$tie_net isDoNotTouch]} {
+      fail "group $group: [$tie_net getName] is still dont_touch, though the mapping lifts it"
+    }
+  } elseif {![$tie_net isDoNotTouch]} {
+    fail "group $group: the tie's net is not dont_touch"
   }
   foreach iterm [$tie_net getITerms] {
     if {[$iterm isInputSignal] && [lsearch -exact $members [$iterm getInst]] < 0} {
@@ -129,6 +181,7 @@ dict for {group members} $groups {
       continue
     }
     set flop [expr {[$inst findITerm SI] ne "NULL"}]
+    set pins [expr {[dict exists $used [$inst getName]] ? [dict get $used [$inst getName]] : {}}]
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
       set type [[$iterm getMTerm] getSigType]
@@ -136,6 +189,19 @@ dict for {group members} $groups {
         continue
       }
       set net [$iterm getNet]
+      if {[dict exists $pins $pin]} {
+        set want [dict get $pins $pin]
+        if {$net eq "NULL" || [$net getName] ne $want} {
+          fail "[$iterm getName] is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], mapped to $want"
+        } elseif {[$iterm isOutputSignal] && [llength [$net getITerms]] < 2} {
+          fail "[$iterm getName] drives nothing"
+        }
+        continue
+      }
+      if {[dict size $pins] > 0 && [$iterm isOutputSignal] && !$flop} {
+        fail "[$iterm getName] is used but its output is not in the mapping"
+        continue
+      }
       if {[$iterm isInputSignal]} {
         if {$net eq "NULL"} {
           fail "[$iterm getName] is open"
@@ -166,7 +232,7 @@ dict for {group members} $groups {
         if {!$flop && $loads > 0} {
           fail "[$iterm getName] drives $loads loads"
         }
-        if {$flop && $loads != 1} {
+        if {$flop && $loads != 1 && [dict size $pins] == 0} {
           fail "[$iterm getName] drives $loads loads, not the next in its chain"
         }
       }
@@ -227,6 +293,9 @@ if {[llength $xs] == 0} {
   foreach item [lsort -real -index 0 $order] {
     lassign $item distance group
     foreach inst [dict get $groups $group] {
+      if {[dict exists $used [$inst getName]]} {
+        continue
+      }
       set master [[$inst getMaster] getName]
       foreach kind {INV MAJ NAND2 NOR2} {
         if {[string match ${kind}x* $master]} {
@@ -266,4 +335,8 @@ if {[llength $failures] > 0} {
   say "CHECK FAIL spares ([llength $failures] failures)"
   exit 1
 }
-say "CHECK PASS spares ([llength $spares] cells in [dict size $groups] groups in place and untouched)"
+if {$mapping ne ""} {
+  say "CHECK PASS spares ([llength $spares] cells in [dict size $groups] groups in place, [dict size $used] used as mapped, the rest untouched)"
+} else {
+  say "CHECK PASS spares ([llength $spares] cells in [dict size $groups] groups in place and untouched)"
+}

@@ -58,6 +58,8 @@ def main():
     parser.add_argument("runs", nargs="+", type=Path, help="output folders of sign-off runs with drc")
     parser.add_argument("--cells", nargs=2, type=Path, metavar=("DEF", "CHANGES"),
                         help="a final DEF and an ECO's list of changes: count its added cells in judged windows")
+    parser.add_argument("--nets", nargs=2, type=Path, metavar=("DEF", "NETS"),
+                        help="a final DEF and a list of net names, one a line: the windows their wiring crosses")
     args = parser.parse_args()
 
     seen = set()
@@ -86,6 +88,8 @@ def main():
         if cells == 0:
             print(f"FAIL no added cell of {args.cells[1]} found in {args.cells[0]}")
             failed = 1
+    if args.nets:
+        failed |= nets_judged(*args.nets, seen)
     return failed
 
 
@@ -93,12 +97,7 @@ def added_cells_judged(def_path, changes_path, seen):
     """Added cells of an ECO whose place lies in a judged window, on the grid of window_index."""
     added = {line.split()[1] for line in changes_path.read_text().splitlines() if line.startswith("added ")}
     text = def_path.read_text()
-    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    x0, y0, x1, y1 = (float(v) / units for v in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups())
-    columns = round((x1 - x0) / WINDOW_UM)
-    rows = round((y1 - y0) / WINDOW_UM)
-    step_x = (x1 - x0) / columns
-    step_y = (y1 - y0) / rows
+    units, x0, y0, step_x, step_y, columns, rows = def_grid(text)
     pattern = re.compile(r"^\s*- (\S+) \S+ (?:\+ SOURCE \S+ )?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", re.MULTILINE)
     inside = 0
     cells = 0
@@ -109,6 +108,134 @@ def added_cells_judged(def_path, changes_path, seen):
         window = (int((float(x) / units - x0) / step_x), int((float(y) / units - y0) / step_y))
         inside += window in seen
     return inside, cells
+
+
+def def_grid(text):
+    """DEF units per um, die origin in um, window steps in um and the grid size, as window_index cuts it."""
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    x0, y0, x1, y1 = (float(v) / units for v in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups())
+    columns = round((x1 - x0) / WINDOW_UM)
+    rows = round((y1 - y0) / WINDOW_UM)
+    return units, x0, y0, (x1 - x0) / columns, (y1 - y0) / rows, columns, rows
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def net_statements(text, wanted):
+    """Text of each wanted net's statement in the NETS section, by unescaped name."""
+    section = re.search(r"^NETS \d+ ;$(.*?)^END NETS$", text, re.MULTILINE | re.DOTALL)
+    if not section:
+        raise ValueError("no NETS section")
+    found = {}
+    for match in re.finditer(r"^\s*- (\S+)(.*?;)\s*$", section.group(1), re.MULTILINE | re.DOTALL):
+        name = unescape(match.group(1))
+        if name in wanted:
+            found[name] = match.group(2)
+    return found
+
+
+def wiring_boxes(statement):
+    """Boxes in DEF units of a net's routed wiring: each segment from point to point, each via at
+    its point and each RECT patch around the point before it. VIRTUAL points are jumps, not wires."""
+    tokens = re.findall(r"[()]|[^\s()]+", statement)
+    boxes = []
+    wiring = False
+    index = 0
+    point = None
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "+":
+            wiring = index + 1 < len(tokens) and tokens[index + 1] in ("ROUTED", "FIXED", "COVER", "NOSHIELD")
+            index += 2
+            if wiring:
+                point = None
+                index += 1
+            continue
+        if not wiring or token == ";":
+            index += 1
+            continue
+        if token == "NEW":
+            point = None
+            index += 2
+        elif token == "RECT":
+            close = tokens.index(")", index)
+            left, bottom, right, top = (int(value) for value in tokens[index + 2:close])
+            boxes.append((point[0] + left, point[1] + bottom, point[0] + right, point[1] + top))
+            index = close + 1
+        elif token in ("(", "VIRTUAL"):
+            jump = token == "VIRTUAL"
+            if jump:
+                index += 1
+            close = tokens.index(")", index)
+            x, y = tokens[index + 1], tokens[index + 2]
+            current = (point[0] if x == "*" else int(x), point[1] if y == "*" else int(y))
+            start = current if point is None or jump else point
+            boxes.append((min(start[0], current[0]), min(start[1], current[1]),
+                          max(start[0], current[0]), max(start[1], current[1])))
+            point = current
+            index = close + 1
+        elif token in ("MASK", "STYLE", "TAPERRULE"):
+            index += 2
+        else:
+            if point is not None and token != "TAPER":
+                boxes.append(point + point)
+            index += 1
+    return boxes
+
+
+def nets_judged(def_path, nets_path, seen):
+    """Windows that each listed net's wiring crosses, on the grid of window_index, and those of
+    them that a given run judged. A net missing from the DEF or without wiring fails."""
+    wanted = []
+    for line in nets_path.read_text().splitlines():
+        name = unescape(line.strip())
+        if name and not name.startswith("#") and name not in wanted:
+            wanted.append(name)
+    if not wanted:
+        print(f"FAIL no net names in {nets_path}")
+        return 1
+    text = def_path.read_text()
+    units, x0, y0, step_x, step_y, columns, rows = def_grid(text)
+    try:
+        statements = net_statements(text, set(wanted))
+    except ValueError as error:
+        print(f"FAIL {def_path}: {error}")
+        return 1
+
+    failed = 0
+    crossed = set()
+    for name in wanted:
+        if name not in statements:
+            print(f"FAIL net {name} not found in {def_path}")
+            failed = 1
+            continue
+        boxes = wiring_boxes(statements[name])
+        if not boxes:
+            print(f"FAIL net {name} has no wiring in {def_path}")
+            failed = 1
+            continue
+        windows = set()
+        for left, bottom, right, top in boxes:
+            first_column, last_column = (min(max(int((value / units - x0) / step_x), 0), columns - 1)
+                                         for value in (left, right))
+            first_row, last_row = (min(max(int((value / units - y0) / step_y), 0), rows - 1) for value in (bottom, top))
+            windows.update((column, row) for column in range(first_column, last_column + 1)
+                           for row in range(first_row, last_row + 1))
+        crossed |= windows
+        inside = sorted(windows & seen)
+        print(f"net {name}: {len(windows)} windows crossed, {len(inside)} judged; "
+              f"crossed {format_windows(windows)}; judged {format_windows(inside)}")
+
+    missing = sorted(crossed - seen)
+    print(f"windows crossed by the rerouted nets: {len(crossed)}, judged: {len(crossed & seen)}")
+    print(f"windows not judged: {format_windows(missing)}")
+    return failed
+
+
+def format_windows(windows):
+    return " ".join(f"({column},{row})" for column, row in sorted(windows)) or "none"
 
 
 if __name__ == "__main__":
