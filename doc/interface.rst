@@ -104,10 +104,11 @@ Registers are 32 bits wide and live in the ring_clk domain. Values that the func
 ======= ================= ====== =========== ===========================================================
 Address Name              Access Reset       Fields
 ======= ================= ====== =========== ===========================================================
-0x00    CAPABILITY        RO     see fields  [1:0] pixels per cycle of the decoder, [15:8] version (2; 1 in release 1.0)
+0x00    CAPABILITY        RO     see fields  [1:0] pixels per cycle of the decoder, [15:8] version (3; 2 in releases 1.1 to 1.3, 1 in release 1.0)
 0x01    STATUS            RO/W1C 0           [0] geometry_error, [1] commit_rejected, [2] commit_busy (RO), [3] inject_busy (RO), [4] underrun_seen, [5] uncorrectable_seen
 0x02    COMMIT            WO     \-          write with bit 0 set: take the staged parameter set
 0x03    ECC_INJECT        RW     0           [8:0] first bit, [24:16] second bit, [30] double, [31] arm
+0x04    CONTROL           RW     0           [0] display_hold (release 1.4), staged and taken by a commit
 0x05    ECC_COUNTS        RO     0           [15:0] corrected code words, [31:16] uncorrectable ones
 0x06    FRAME_COUNTS      RO     0           [15:0] frames completed, [31:16] underruns
 0x07    DISPLAY           RO     0           [7:0] sequence number of the frame shown, [15:8] of the newest complete frame
@@ -123,7 +124,7 @@ Address Name              Access Reset       Fields
 
 Counters saturate at their all-ones value and are cleared by rst_n only. Sequence numbers count completed frames from 1 after rst_n and wrap from 255 to 1, so that 0 always means no frame (black).
 
-STATUS bits 4 and 5 are new in release 1.1; release 1.0 reads them as 0 and reports version 1.
+STATUS bits 4 and 5 are new in release 1.1; release 1.0 reads them as 0 and reports version 1. CONTROL is new in release 1.4; releases 1.0 to 1.3 treat 0x04 as an unused address. Versions are cumulative: a version has every register and bit of the versions before it, so software tests for a feature by version N or higher.
 
 The reset values of the rate control tables are:
 
@@ -142,6 +143,8 @@ A write to GEOMETRY with an illegal value is rejected: the staged value stays an
 
 A write to COMMIT while commit_busy is set is ignored. Otherwise the staged parameter set is sent to the functional side, and commit_busy is high until it has been taken. The functional side takes it as the active set, except that once a frame has started after rst_n, a commit whose slice_height or picture_height differs from the active set's is rejected as a whole: the active set stays and commit_rejected is set. A frame takes a copy of the active set at its first chunk, and keeps it for as long as it is stored.
 
+CONTROL is staged like the parameter registers, beside the parameter set. A read returns the staged bit, not the active one, and no register shows the active bit: after ring_rst_n CONTROL reads 0 while the hold can still be on, and after rst_n it can read 1 while the hold is off until the next commit. Every commit that the functional side takes loads the staged display_hold as the active one, whether the commit is accepted or rejected, so a rejected commit still sets or clears the hold. A commit sends the whole staged set, so a host that only wants to change the hold keeps the staged parameters equal to the active ones.
+
 A write to ECC_INJECT with arm set arms the injector, and inject_busy is high until the next code word written to the frame store has had the first bit, and with double also the second bit, inverted. Bit n of a code word is bit n mod 39 of macro n / 39. Arm reads back as 1 until the injection is done.
 
 Status flags
@@ -150,6 +153,25 @@ Status flags
 underrun_seen and uncorrectable_seen (release 1.1) tell software that an event happened since it last cleared them, without keeping the counts. Each status copy that the ring side takes from the functional side is compared with the copy before it. underrun_seen is set when the copy's underrun count (FRAME_COUNTS[31:16]) is higher than the previous copy's, and uncorrectable_seen when its uncorrectable count (ECC_COUNTS[31:16]) is. The flag is set on the ring_clk edge that takes the copy, so a read of STATUS and a read of the count that follow it agree. A count that is equal or lower sets nothing, so the drop to 0 at rst_n sets no flag. Because the copy before a reset is the reference, events between rst_n and the first copy after it set a flag only if the count passes that older copy. A count that has saturated sets nothing more.
 
 Writing 1 to bit 4 or bit 5 of STATUS clears that flag, and writing 0 leaves it. ring_rst_n clears both flags, and the first copy after ring_rst_n only loads the reference and sets nothing. A flag that is cleared is set again only by a later copy with a higher count.
+
+Display hold
+~~~~~~~~~~~~
+
+While the active display_hold is 1 and a frame is displayed (D exists), every decision at fsync_frame takes D again. Neither the frame in progress nor N is taken. Where no frame is displayed, the decision is made as without the hold, and the decision after that holds the frame that it took. So after a row check has fallen back to black, the hold lapses until a decision takes a frame again. Everything else goes on as usual: frames are written and completed, N and the sequence numbers advance, the row checks and their fallback apply, and FRAME_COUNTS and DISPLAY count as before. The first decision after the hold is cleared takes the newest frame as usual.
+
+A host uses the hold to keep the shown frame while it changes the stream or tests the link and the source goes on sending. A register packet acts on its own column only, and commits are not among the ring events that every tile applies in the same order, so the tiles of a panel can start the hold at different decisions. A host that holds a panel frame therefore:
+
+1. writes CONTROL with display_hold set to every tile, and reads STATUS until commit_busy is 0 in every tile, since a commit written while commit_busy is set is ignored,
+2. commits all 24 tiles in one burst that starts at least 1 us after fsync_frame and ends at least 1 us before the next (a tile decides within 330 ns of fsync_frame, and takes a commit about 30 ns after the write reaches it),
+3. reads STATUS until commit_busy is 0 in every tile again, which shows that each tile has taken its commit, and commits again any tile that was busy in step 1,
+4. reads DISPLAY[7:0] (the shown sequence) from every tile at least 2.5 us after the next fsync_frame, since the status copy can be 2 us old, and
+5. where the tiles differ, clears the hold in every tile, commits, and starts again at step 1.
+
+DISPLAY can agree in every tile while the columns show different frames, where no frame has completed between the two decisions that the commits straddle, so step 3 is needed as well as step 4.
+
+A chip-wide hold that every tile applies at one decision would need a ring event and new base masks.
+
+The hold keeps the frame only while D is complete. A hold set while D is still being written (the frame read while written) keeps D at the decisions, but if the source then stops, D's next row check fails, an underrun is counted and the rest of the panel frame comes from N, which is then held, or is black where there is no N. The host must therefore wait until D is complete before it changes the source. The shown sequence is written at each decision and fallback, and a frame being written shows the number that it will get. So DISPLAY, read after a decision, shows D complete where its shown sequence is neither 0 nor the successor of its newest one (255 wraps to 1, and the successor of 0 is 1). A frame that is abandoned before it completes shows 0 from the next decision on, so the host reads DISPLAY after each decision, not only once. After 254 completions under one hold the shown number of a complete D can equal the successor of the newest one, and the host then waits without need. A stream change that changes slice_height or picture_height cannot be held, since such a commit is rejected once a frame has started and only rst_n, which blanks the panel, lets it through.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -169,12 +191,19 @@ Register read of a status register in flight      Returns the last copy taken, w
 Flag set and write-1-to-clear in one cycle        The set wins, and the flag reads 1 afterwards (release 1.1).
 ring_rst_n while a status flag is set             The flag is cleared. The next copy only loads the reference (release 1.1).
 rst_n while a status flag is set                  The flag keeps its value. The counts drop to 0 and their next copy sets nothing (release 1.1).
+Commit of the hold and fsync_frame                The decision uses the active display_hold of its cycle, so a commit taken before the decision holds D there, and one taken after it holds from the next decision on (release 1.4).
+Rejected commit that clears the hold              The hold is cleared all the same. The active parameter set stays (release 1.4).
+rst_n with display_hold staged                    rst_n clears the active bit. The staged bit stays, and the next commit sets the hold again (release 1.4).
+rst_n during a commit that carries the hold        The commit is taken after the reset sequence and sets the hold with the bit that it carries (release 1.4).
+ring_rst_n with the hold on                       The staged bit is cleared and the active one stays until the next commit (release 1.4).
 ================================================ =================================================================
 
 Resets
 ------
 
 rst_n is sampled by clk_fast. While it is low the clock divider is held with clk_half and clk_qtr low. When it rises, the divider runs and the three functional domains stay in reset for 8 more clk_qtr cycles (clk_half and clk_qtr from their second edge, see the specification, Resets). They leave it together on a clk_fast edge on which clk_qtr rises. The tap copies words only from that edge on. The minimum rst_n pulse is 2 clk_fast cycles.
+
+rst_n clears the active display_hold, and ring_rst_n the staged one (release 1.4).
 
 ring_rst_n resets the register ring only. Both edges pass through a two-flop synchronizer on ring_clk, so ring_clk must run during the reset. The minimum pulse is 4 ring_clk cycles. The functional active parameter set and each buffer's copy are never reset by ring_rst_n. After a scan test both resets are required, and ring_rst_n must be low for its minimum length before rst_n is released.
 

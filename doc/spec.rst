@@ -154,6 +154,10 @@ At the decision the reader takes, in order:
 3. D again, if D exists.
 4. Black.
 
+While the active display_hold (CONTROL bit 0, release 1.4) is 1 and D exists, the decision takes D again and skips the first two choices. The test itself still runs and its outcome is dropped. Without D the order above applies, so the first decision after rst_n can still take a frame, which the hold keeps from the next decision on. Row checks and their fallback are not held: an underrun still moves D to N or to black, and the hold then keeps that D.
+
+The active bit sits in reg_bridge on clk_half beside the active parameter set, not inside it, so neither the buffers' parameter copies nor the decoder's line parameters grow. The ring side stages it, sends it with each commit in a register of its own beside the sent parameter set, and the bridge loads it at every commit that it takes, accepted or rejected. A rejected commit therefore still clears the hold, which matters because with the hold on a staged GEOMETRY change would make every commit rejected, the one that clears the hold among them. rst_n clears the active bit, as it clears the rest of the functional state. With the staged bit still at 1 the next commit sets the hold again, and it acts once a decision has taken a frame. A commit pending when rst_n falls is taken after the reset sequence and sets the hold that it carries.
+
 With R rows a frame, L rows written, Tw = T_L / L the writer's mean row period and Tp = slice_height x P the panel's, a frame is expected to stay ahead when L x Tw + (R - 1) x Tp >= R x Tw. With lines in place of rows (Λ = L x slice_height) and the division removed, the test is::
 
     Λ x (picture_height - slice_height) x P  >=  (picture_height - Λ) x T_L
@@ -303,9 +307,9 @@ Resets
 
 Every functional register has a synchronous reset, because the ASAP7 scan flops have no asynchronous one. There are two resets, and no port accepts a transfer while the logic behind it is in reset.
 
-rst_n resets the three functional domains together. It is an input on clk_fast, registered once and never passed through a synchronizer, because every tile and the central sequencer must start their dividers on the same clk_fast edge. While the registered rst_n is low, the divider is held with clk_half and clk_qtr low. ing_out_valid goes low in the first clk_fast cycle after rst_n is sampled low. The clk_qtr outputs hold their values while clk_qtr is stopped, and every receiver ignores them because all tiles are in reset together. When rst_n rises the divider runs, and the three domains stay in reset for 8 more clk_qtr cycles with their clocks running and the decoder gates forced open, which clears every pipeline. They leave reset together on a clk_fast edge on which clk_qtr rises. The first divided edge after the restart still sees the reset registers of clk_half and clk_qtr at the level they held when their clocks stopped, so those domains are held in reset from their second edge on. Holding them from the first edge would need a clk_fast register on both reset trees, a 680 ps path to every divided-domain flop. Anything that the one stale edge starts is cleared by the extension. The pixel ring outputs are idle from the second clk_qtr cycle of the extension, and the tap copies words only from the release edge on. After rst_n no buffer is valid, the panel is shown black, the counters and sequence numbers are cleared, and the active parameter set returns to the register reset values. The register ring keeps running. A commit that is pending is taken after the reset sequence, and status reads return the last copy until the first refresh. The ring side takes no status copy while the functional side is in reset: rst_fast passes a two-flop synchronizer on ring_clk, and while it is high the status handshake is held idle, so that no copy is taken from a clk_half domain whose clock is stopped. The minimum pulse is 2 clk_fast cycles low.
+rst_n resets the three functional domains together. It is an input on clk_fast, registered once and never passed through a synchronizer, because every tile and the central sequencer must start their dividers on the same clk_fast edge. While the registered rst_n is low, the divider is held with clk_half and clk_qtr low. ing_out_valid goes low in the first clk_fast cycle after rst_n is sampled low. The clk_qtr outputs hold their values while clk_qtr is stopped, and every receiver ignores them because all tiles are in reset together. When rst_n rises the divider runs, and the three domains stay in reset for 8 more clk_qtr cycles with their clocks running and the decoder gates forced open, which clears every pipeline. They leave reset together on a clk_fast edge on which clk_qtr rises. The first divided edge after the restart still sees the reset registers of clk_half and clk_qtr at the level they held when their clocks stopped, so those domains are held in reset from their second edge on. Holding them from the first edge would need a clk_fast register on both reset trees, a 680 ps path to every divided-domain flop. Anything that the one stale edge starts is cleared by the extension. The pixel ring outputs are idle from the second clk_qtr cycle of the extension, and the tap copies words only from the release edge on. After rst_n no buffer is valid, the panel is shown black, the counters and sequence numbers are cleared, the active parameter set returns to the register reset values and the active display_hold is cleared. The register ring keeps running. A commit that is pending is taken after the reset sequence, and status reads return the last copy until the first refresh. The ring side takes no status copy while the functional side is in reset: rst_fast passes a two-flop synchronizer on ring_clk, and while it is high the status handshake is held idle, so that no copy is taken from a clk_half domain whose clock is stopped. The minimum pulse is 2 clk_fast cycles low.
 
-ring_rst_n resets the register ring alone. Both edges pass through a two-flop synchronizer on ring_clk, so the ring's reset is synchronous to ring_clk and ring_clk must run during it. It returns the staged registers and STATUS to their reset values, holds reg_out_valid low and drops incoming packets. The active parameter set, the copies in the buffers, the counters and the display are not touched. A commit in flight is taken whole or not at all. For this the functional side must take the staged set within 4 clk_half cycles (5.4 ns) of the request leaving the ring side, which is less than one ring_clk cycle, because a synchronous ring reset can change the set only on the next ring_clk edge. The minimum pulse is 4 ring_clk cycles.
+ring_rst_n resets the register ring alone. Both edges pass through a two-flop synchronizer on ring_clk, so the ring's reset is synchronous to ring_clk and ring_clk must run during it. It returns the staged registers, CONTROL among them, and STATUS to their reset values, holds reg_out_valid low and drops incoming packets. The active parameter set, the copies in the buffers, the counters and the display are not touched. A commit in flight is taken whole or not at all. For this the functional side must take the staged set within 4 clk_half cycles (5.4 ns) of the request leaving the ring side, which is less than one ring_clk cycle, because a synchronous ring reset can change the set only on the next ring_clk edge. The minimum pulse is 4 ring_clk cycles.
 
 After scan shift the state of both domains is random, so both resets are required. ring_rst_n must have been low for its minimum length before rst_n is released, and the functional side acts only on a synchronized rising request. A request left high by scan is therefore cleared before the functional side can see it. The rst_n pulse also realigns the dividers of every tile.
 
@@ -624,6 +628,85 @@ Total                                             39    32    3     6     5     
 ================================================= ===== ===== ===== ===== ======= =====
 
 The compares bind. With 3 MAJ and 3 INV a group, the 13 groups nearest the STATUS event registers hold enough, with three ring_clk flops among them. Our spare check lists the groups by distance from those registers, with the cells gathered so far, and fails where all groups together cannot hold this change. The run record gives the list for the release layout.
+
+ECO 2: display hold
+-------------------
+
+Release 1.4 adds CONTROL with display_hold (see Acceptance test, and the interface's Display hold) and raises CAPABILITY's version from 2 to 3. It is made on the routed database of release 1.3 in the metal layers alone, with 25 of its spare cells. The base (rtl/, the base flow and its constraints) stays release 1.3, and eco/eco2 holds the RTL patch, the bench patches and the mapping.
+
+How the patch is written for the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* display_hold has its own staged, sent and active bits beside the parameter set, not inside it, so that the three parameter copies of the buffers and the decoder's line parameters do not grow.
+* The staged and active bits reset synchronously, as every register of the tile does. The sent bit has no reset, as the sent parameter set has none, since every commit loads it before it is sent.
+* Each register's load and hold mux is logic in front of a plain spare scan flop: 2 on ring_clk (staged and sent) and 1 on clk_half (active). The flops stay in their chains, and their QN drives the new logic.
+* The decision is cut at its two select nets, not inside the acceptance test: each bit of the decided buffer passes a 2:1 mux that takes D while the hold is on and D is not none. The base's decided nets feed the display register, the shown sequence and a cloned copy of both, and every one of their loads moves to the mux.
+* The read of CONTROL and the version each OR one term into the read data bit of reg_out_data, ahead of the register, with the base's read strobe out of reset. The base has no decode of 0x00 or 0x04, so each is a NOR2 of two of its partial decodes (0000xx00 with xxxx00xx or xxxx01xx), and the write decode of 0x04 takes the same NOR2 with the base's write strobe.
+
+Mapping
+~~~~~~~
+
+The mapping (eco/eco2/mapping.tcl) names each spare with its function and pins by the base netlist's nets. Distances are Manhattan, from the spare to the nearest pin of the base net that it joins, on the base's placement. The longest new net of each part is its routed length in the release layout (run 20).
+
+===== ======================================================== ======================================== =========== ===========
+Group Part                                                     Spares                                   Distance    New net
+===== ======================================================== ======================================== =========== ===========
+16    CONTROL write decode, staged bit and its ring reset       2 NOR2, NAND2, 2 INV, AOI22, SDFHx1      1 to 15 um  3.6 um
+16    Read of CONTROL bit 0 into reg_out_data[0]               NAND2, INV, AO22                         9.5 um      45.4 um
+27    Version 3, read strobe and 0x00 into reg_out_data[8]     INV, NOR2, AO22                          5 to 34 um  42.7 um
+18    Sent bit, loaded by a commit write that starts a commit  AOI22, SDFHx1                            3.8 um      2.9 um
+18    Active bit's next state at a taken commit, rst_half      INV, AO22, NOR2                          1 to 6 um   32.7 um
+34    Active bit, hold condition and the two decision muxes    SDFHx1, 2 NOR2, 2 INV, AO22, AOI22       2 to 9 um   11.9 um
+===== ======================================================== ======================================== =========== ===========
+
+The two read data nets run from group 16 and group 27 to the reg_out_data flops 40 um east, since the terms join the read data next to its drivers, and the active bit's next state runs 33 um north from group 18 to the flop of group 34. At ring_clk's period and in the 2,721 ps bound of the crossing these lengths cost nothing, and they stay within the reach of an x1 spare.
+
+By type the change uses 7 INVx2, 2 NAND2x1, 6 NOR2x1, 3 AOI22x1, 4 AO22x1 and 3 SDFHx1, and no MAJ, XNOR2 or BUF. It moves 11 base pins: the D pins of reg_out_data[0] and [8], the six loads of decided bit 0 and the three loads of decided bit 1 (its inverted net). It lifts dont_touch on the 25 spares and on the tie nets of groups 16, 18, 27 and 34, since the used spares leave them. The groups stand over reg_ring, reg_bridge and buffer_control, and each is the nearest group with a spare flop of the right domain or with the cells left that the part needs.
+
+Timing of the changed paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before routing, our path report (make eco2-spare-paths-estimate) takes placement estimates of the new wires on the edited database and reports the worst path through a used spare in each domain:
+
+=================================== ============= ============= ============== =============
+Part                                Setup SS func Hold FF func  Setup SS shift Hold FF shift
+=================================== ============= ============= ============== =============
+Group 16, staged bit                2,097 ps      51.8 ps       2,097 ps       51.8 ps
+Group 16, read of CONTROL           1,588 ps      88.6 ps       1,588 ps       88.6 ps
+Group 27, version                   1,531 ps      72.8 ps       1,531 ps       72.8 ps
+Group 18, sent bit                  1,861 ps      29.2 ps       1,861 ps       15.9 ps
+Group 18, active bit's next state   997 ps        68.5 ps       9,577 ps       15.9 ps
+Group 34, active bit and decision   498.7 ps      51.3 ps       9,078 ps       51.3 ps
+=================================== ============= ============= ============== =============
+
+Each figure is the worst slack of a path through any spare of the part, with the ring_clk and clk_half paths of the functional mode and the scan_clk paths of shift mode. The hold figures of the flops are their chain paths, from QN to the next SI, which the change does not alter.
+
+The clk_half paths are the decision's: display and the table flops through the hold condition and the mux into display, shown_sequence and their clones. The mux adds an AO22, or an AOI22 and an INV, and up to 12 um of wire to them. The ring_clk paths have the 10 ns period. The path from the sent bit to the active bit crosses from ring_clk to clk_half, where the constraints bound every path at 2,721 ps, as for the sent parameter set. The sent bit is held while the commit request is up and taken on the synchronized request's rising edge (sign-off crossing entry).
+
+Rerouted nets
+~~~~~~~~~~~~~
+
+A net is routed again when the mapping changes its pins, and no other net needs to be. The mapping makes 22 new nets (eco2_*) and changes the pins of 25 base nets: 17 that gain a load (three partial address decodes, the write and read strobes, reg_in_data[0], the ring and functional resets, the commit load and its complement, the commit take, display bit 0 and the QN outputs of both display bits, and the three spare flops' QN, which keep their chain load), 4 that lose loads to the muxes or gain the mux as their only load (the read data of bits 0 and 8, decided bit 0 and decided bit 1), and the 4 tie nets. The bound is therefore 47 nets rerouted, and the sign-off configuration sets it as a goal. The router rebuilds a net whose pins change from nothing, so a base net that ran on M5 to M7 runs there again after the change. The global routes of the ECO's nets are kept to M2 to M4, and the detailed router keeps M2 to M7, because a lower top layer makes it route anew every net with wire above it (9,501 nets in a trial).
+
+Spares left
+~~~~~~~~~~~
+
+============ ===== ==== ====== ===================================================
+Cell         Base  Used Left   Left by domain (flops)
+============ ===== ==== ====== ===================================================
+INVx2        123   7    116
+BUFx4f       41    0    41
+NAND2x1      82    2    80
+NOR2x1       82    6    76
+AOI22x1      41    3    38
+AO22x1       41    4    37
+MAJx2        123   0    123
+XNOR2x1      41    0    41
+SDFHx1       41    3    38     clk_half 22, clk_qtr 8, ring_clk 4, clk_fast 4
+TIELOx1      41    0    41
+============ ===== ==== ====== ===================================================
+
+Group 16 keeps its BUFx4f, three MAJ and XNOR2 alone. Group 34 keeps one INV, the BUFx4f, both NAND2, three MAJ and XNOR2. Group 18 keeps two INV, the BUFx4f, both NAND2, one NOR2, three MAJ and XNOR2, and group 27 the same with its AOI22 and its clk_half flop. Given a mapping, the spare check's reach table counts the unused spares only. A change the size of ECO 1 then fits in the 15 groups nearest the STATUS event registers, out to 54.5 um, where 13 groups out to 44.6 um held it before ECO 2 (release layout, run 20).
 
 Legal parameter ranges
 ----------------------
