@@ -189,3 +189,12 @@ eco2-handoff: $(ECO2_FLOW)/9_final.gds $(ECO2_FLOW)/9_final.v
 eco2-handoff-pins:
 	python3 scripts/handoff/compare_lef_pins.py $(HANDOFF_LEF) $(ECO2_HANDOFF)/lef/$(TOP).lef \
 	  | tee $(ECO2_HANDOFF)/reports/lef_pins.txt
+
+# PICTURE
+# The rerouted nets by layer, the used spares and the base cells whose pins moved
+ECO2_PICTURE := doc/images/eco2.svg
+
+.PHONY: picture-eco2
+
+picture-eco2: $(ECO2_FLOW)/9_final.def $(ECO2_FLOW)/eco2_nets.txt
+	python3 scripts/draw_eco.py $(ECO2_FLOW)/9_final.def $(ECO2_MAPPING) $(ECO2_FLOW)/eco2_nets.txt $(ECO2_PICTURE)
