@@ -212,3 +212,89 @@ Release 1.3 adds spare cells for metal-only changes and a clock-path transition 
      - medium
      - The specification gives the spares' function (a metal-only fix for a tile placed 24 times) and derives the groups from a change's needs: enough near the STATUS logic for a change of ECO 1's size, a group at each ring port's stages and flops for each domain. The sign-off command's logic checks ran on the placed netlist with the spares (spare trial).
      - make spare-trial on the placed database.
+
+Release 1.4: display hold (ECO 2)
+---------------------------------
+
+Release 1.4 adds CONTROL with display_hold and version 3 as a metal-only change on the routed layout of release 1.3 (specification, ECO 2: display hold, and the interface's Display hold). H1 to H5 were found in a review of the plan, before the ECO stage. H6 to H18 come from working cases through the interface, the specification, the RTL patch and the mapping against the requirements, by a reviewer who had no part in the change, on the first ECO layout. That review ran no simulation, proof or timing of its own, and checked the mapping's functions by evaluating the cones of the base netlist. Each row says what was changed and what was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Case
+     - Severity
+     - Fix (or reason for none)
+     - Test or run
+   * - H1. Tiles can start the hold at different decisions. A register packet acts on its own column only, so the host commits the hold to 24 tiles in turn, and a decision that falls between two of those commits keeps frame X in some columns and takes frame Y in others for as long as the hold lasts. Commits are not among the ring events that every tile applies in the same order.
+     - high
+     - The interface gives the host procedure: all 24 commits in one burst well clear of a decision, commit_busy checked before and after, then DISPLAY's shown sequence read from every tile, and a release and retry where they differ. A chip-wide hold would need a ring event and new base masks.
+     - The bench's CONTROL run commits the hold just before and just after a decision in one tile and shows both outcomes. The model's display_hold check splits two tiles by a decision between their commits. Two tiles were not simulated together.
+   * - H2. The locked bench and the scan exit bench fail on the ECO as they stand: the bench writes all ones to 0x04 and expects 0 back, checks version 2 in three places, and the scan exit bench expects CAPABILITY 0x0203.
+     - high
+     - As for ECO 1, patches in eco/eco2 make the ECO's copies of both benches (version 3, 0x04 out of the unused list, a CONTROL run after frame_gap, since the bench may list 12 runs), and the ECO's design file names them. The locked bench's five failing checks, all in its registers run, are listed with their reason in eco/eco2/locked_bench_items.txt: the command fails a pending row under which nothing fails, and the ECO's configuration runs the copy, so they cannot stand in signoff/pending.
+     - The locked bench on the patched RTL fails in exactly those five. The ECO's bench passes on the patched RTL, the patched synthesized netlist and the routed ECO netlist (gatesim), and the mutant run takes the patched RTL (run 20).
+   * - H3. The hold could lock on, or keep the panel black after rst_n. With the hold on, a staged GEOMETRY change makes every commit rejected, the one that clears the hold among them. After rst_n the staged bit is still 1, so the next commit would hold with no D.
+     - high
+     - Every commit that is taken loads the active bit, accepted or rejected, and the hold acts only while D exists. rst_n clears the active bit.
+     - CONTROL run: a rejected commit that sets the hold and another that clears it, and rst_n with the staged bit at 1 followed by a commit.
+   * - H4. A hold set while D is still being written does not keep the frame. If the source then stops, D's next row check fails, an underrun is counted and the rest of the panel frame comes from N, which is then held, or black where there is no N.
+     - medium
+     - The interface limits the claim and tells the host to wait until D is complete before it changes the source, with the rule for reading that from DISPLAY (see H7).
+     - CONTROL run: the hold committed just after a decision that takes a frame read while written, whose source stops after row 0: underrun at row 1, rows from N, and N held at the next decision.
+   * - H5. The sampled DRC may never judge the ECO's wires. The command judges 306 of the 1,530 windows a draw, and a changed net of 50 to 100 um crosses 10 to 20 windows.
+     - medium
+     - Our window script lists the windows that each rerouted net crosses against those that the draws judged, and further draws are run until each is judged, up to six in all. A window left is listed as not checked.
+     - DRC draws on the release layout with the window script (run 20).
+   * - H6. The host procedure could not confirm the hold in every tile. A COMMIT written while commit_busy is set is ignored, and where no frame completes before the next decision DISPLAY agrees in every tile all the same. No register shows the active bit.
+     - medium
+     - The procedure reads commit_busy before and after the burst, and says that DISPLAY alone does not show the hold. The interface says that CONTROL shows the staged bit only, and how it can differ from the active one after either reset. A read-only active bit would take two more flops and was not added, since the requirement asks that CONTROL read back the staged bit.
+     - None run beyond the CONTROL run. The procedure itself is not simulated.
+   * - H7. The rule for "D is complete" was wrong for a held D that is abandoned, whose number the next frame takes, for no D (0 and 0), and after 254 completions under one hold.
+     - medium
+     - The rule reads DISPLAY after each decision, where a complete D shows a number that is neither 0 nor the successor of the newest one, and the interface states the abandoned case and the wrap, which errs on the side of waiting.
+     - None run: no bench case abandons a held D.
+   * - H8. A stream change that alters slice or picture height cannot be held, since such a commit is rejected once a frame has started. The commit that sets or clears the hold also takes the whole staged set.
+     - medium
+     - Stated as limits in the interface. Lifting the first needs the geometry check changed, which is outside a metal-only change.
+     - CONTROL run: a rejected commit with the hold (tall_slices geometry staged) keeps D.
+   * - H9. After a row check falls back to black the hold lapses, and the next decision takes whatever frame is there, possibly the new stream.
+     - low
+     - Stated in the interface and the specification.
+     - CONTROL run: rst_n, a hold commit and a first frame whose row 1 fails.
+   * - H10. A commit pending or unacknowledged when rst_n falls is taken again after the reset sequence and sets the hold that it carries, and the specification gave a wrong reason for the clear at rst_n.
+     - low
+     - The interface gives the case as a request that meets, and the specification's reason is corrected.
+     - CONTROL run: a COMMIT with the hold sent while rst_n is low takes the sent bit after the reset sequence. The clear of the active bit by rst_n alone is not seen by a decision in the bench, since after rst_n any commit reloads the hold and frames of the reset geometry take 264 us each.
+   * - H11. The commit window and the DISPLAY read had no numbers, while a tile decides up to 330 ns after fsync_frame and the status copy can be 2 us old.
+     - low
+     - The procedure gives a burst that starts 1 us after fsync_frame and ends 1 us before the next, and a DISPLAY read 2.5 us after fsync_frame.
+     - The CONTROL run commits about 600 clk_fast cycles before and 150 cycles after a decision, outside that window.
+   * - H12. The specification called the sent-to-active path untimed, while the constraints bound every ring_clk to clk_half path at 2,721 ps.
+     - low
+     - Corrected. The path from the sent flop to the active flop is timed against the bound, and the crossing entry names both spare flops.
+     - Our path report through the used spares, and the command's crossings check.
+   * - H13. The mapping table gave distances to base nets only, while the longest wires of the change are new nets of 33 to 46 um.
+     - low
+     - The table gives each part's longest new net as routed. All are within an x1 spare's reach.
+     - Our path report on the routed ECO database.
+   * - H14. The spares-left text was loose, and a change the size of ECO 1 now needs 15 groups, not 13.
+     - low
+     - The specification gives each used group's remaining cells and the new reach, and the spare check's reach table counts unused spares once a mapping is given.
+     - The spare check with the mapping on the release layout.
+   * - H15. Labels and wording: the sent bit's AOI22 was labelled as inverted, and the specification spoke of a 0x00 decode that the base does not have.
+     - low
+     - Corrected in the mapping and the specification.
+     - None.
+   * - H16. The active hold's register sat under the ECC injection heading of reg_bridge.
+     - low
+     - Moved into the commit section of the patch.
+     - Equivalence of the routed ECO netlist with the patched RTL, after the move.
+   * - H17. The scan exit check reads CONTROL, which shows the staged bit only, so a wrong reset term on the active bit would pass it.
+     - low
+     - None in the scan exit bench. Such a fault in the mapping (a used input left on its tie) fails the spare check and the equivalence of the routed netlist.
+     - The spare check on a database with a used spare on its tie (make eco2-spares-bad).
+   * - H18. Software that tests for version 2 exactly would lose the release 1.1 flags on version 3; the reference model loaded the hold from the staged bit at the take instead of from the bit that the commit carried.
+     - low
+     - The interface says that versions are cumulative. The model keeps a sent bit.
+     - The model's check of a CONTROL write between the send and the take, seen to fail with the old take.
