@@ -115,6 +115,21 @@ The clock gates sit inside the tile, so the timing model's arcs at the ports are
 
 Release 1.3 lays out the RTL of 1.2 again with 656 spare cells in the base layers (specification, Spare cells), and again keeps the ports, pins, pin order and outline. A fix after tape-out can then be made in the metal masks alone: it connects spare cells by wires and vias on M1 to M7, and leaves every base cell's master and place and the fill as they are. Such a change is signed off at the tile with the base layers frozen, and its new views replace the tile's in every one of the 24 places.
 
+Release 1.4: display hold
+-------------------------
+
+Release 1.4 is the first such change. It adds CONTROL at 0x04 with display_hold in bit 0 and raises CAPABILITY's version to 3 (interface, Registers and Display hold), and changes only M2 to M7 and the vias V1 to V6 of release 1.3 (run 20). Ports, pins, pin order, outline and ring budgets are those of 1.3, so its views are a drop-in for 1.3's, and ``make eco2-handoff`` builds them into ``build/eco2/handoff/`` and checks that the LEF's pins equal 1.3's.
+
+While the active display_hold is 1, every decision at fsync_frame keeps the displayed frame, while frames go on being written and completed. The chip's firmware uses it to keep the panel's picture while it changes the stream or tests the link. Each tile takes the hold with its own commit, and commits are not ring events that all tiles apply in order, so the firmware must follow the interface's procedure:
+
+1. write CONTROL = 1 to every tile, and wait until STATUS.commit_busy is 0 in every tile,
+2. write COMMIT to all 24 tiles in one burst that starts at least 1 us after fsync_frame and ends at least 1 us before the next,
+3. wait until commit_busy is 0 in every tile again, and commit again any tile that was busy in step 1,
+4. read DISPLAY from every tile at least 2.5 us after the next fsync_frame, and where the shown sequence differs between tiles, clear the hold in every tile, commit, and start again,
+5. before it changes the source, wait until the held frame is complete: after a decision, DISPLAY's shown sequence is neither 0 nor the successor of its newest one.
+
+A commit sends the whole staged parameter set with the hold, so the firmware stages the new stream's parameters only after the hold is taken. A new stream with another slice or picture height cannot be held, since its commit is rejected while frames run. Clearing the hold takes effect at the next decision, which takes the newest frame. rst_n clears the active hold and ring_rst_n the staged one; CONTROL reads the staged bit.
+
 Hand-off views
 --------------
 
