@@ -242,6 +242,6 @@ include tools/checks.mk
 include tools/scan.mk
 include mk/checks_signoff.mk
 include mk/divided_clocks.mk
-include mk/eco2.mk
 include mk/handoff.mk
+include mk/eco2.mk
 include tools/gating.mk

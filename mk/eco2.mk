@@ -182,11 +182,13 @@ ECO2_HANDOFF := $(ECO2_DIR)/handoff
 eco2-handoff: $(ECO2_FLOW)/9_final.gds $(ECO2_FLOW)/9_final.v
 	rc=0; \
 	EQ_RTL="$(ECO2_RTL)" EQ_INCLUDE=$(ECO2_SRC)/rtl EQ_STAGES=$(ECO2_SYNTH_DIR)/stages \
-	  $(MAKE) --no-print-directory handoff HANDOFF_FLOW=$(abspath $(ECO2_FLOW)) HANDOFF_DIR=$(ECO2_HANDOFF) || rc=1; \
+	  $(MAKE) --no-print-directory handoff HANDOFF_FLOW=$(abspath $(ECO2_FLOW)) HANDOFF_DIR=$(ECO2_HANDOFF) \
+	  HANDOFF_REGISTER_MAP="$(ECO2_MAPPING) $(ECO2_NETLIST)" || rc=1; \
 	$(MAKE) --no-print-directory eco2-handoff-pins || rc=1; \
 	exit $$rc
 
-eco2-handoff-pins:
+# The base's LEF is built first where it is missing.
+eco2-handoff-pins: $(HANDOFF_LEF)
 	python3 scripts/handoff/compare_lef_pins.py $(HANDOFF_LEF) $(ECO2_HANDOFF)/lef/$(TOP).lef \
 	  | tee $(ECO2_HANDOFF)/reports/lef_pins.txt
 

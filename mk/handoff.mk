@@ -112,8 +112,15 @@ handoff-check-netlist: $(HANDOFF_NETLIST) $(HANDOFF_PHYSICAL)
 
 # The netlist without physical cells against the RTL, by the project's equivalence job. Its scan
 # outputs are stitched, so they come off the reference as for the flow's netlists.
+# A metal-only change keeps its spare flops' names: HANDOFF_REGISTER_MAP="MAPPING SYNTHESIZED" then
+# proves a copy in which each carries the name of its RTL register.
+HANDOFF_REGISTER_MAP ?=
+HANDOFF_EQ_NETLIST = $(if $(HANDOFF_REGISTER_MAP),$(HANDOFF_CHECK_DIR)/netlist_renamed.v,$(CHECK_HANDOFF_NETLIST))
+
 handoff-check-equivalence: $(HANDOFF_NETLIST)
-	@$(call handoff_report,equivalence,$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(CHECK_HANDOFF_NETLIST) \
+	@$(call handoff_report,equivalence,$(if $(HANDOFF_REGISTER_MAP),mkdir -p $(HANDOFF_CHECK_DIR) && \
+	  python3 scripts/rename_registers.py $(CHECK_HANDOFF_NETLIST) $(HANDOFF_REGISTER_MAP) $(HANDOFF_EQ_NETLIST) &&) \
+	  $(MAKE) --no-print-directory equivalence EQ_NETLIST=$(HANDOFF_EQ_NETLIST) \
 	  EQ_DIR=$(HANDOFF_CHECK_DIR)/equivalence EQ_SCAN=stitched EQ_THREADS=$(PNR_THREADS) SYNTH_THREADS=$(PNR_THREADS))
 
 handoff-check-lef: $(HANDOFF_LEF)
