@@ -24,6 +24,7 @@ Run                              Stage reached   WNS (ps)  TNS (ps)  Hold (ps)  
 18 1.2 first layout, moved pins  SIGNOFF PASS    +13.1 SO  0         +4.0 SO    n/a       n/a       10,002.6         n/a
 18 release 1.2                   SIGNOFF PASS    +5.0 SO   0         +4.3 SO    n/a       0 (0)     9,991.4          61.97%
 19 release 1.3, spares           SIGNOFF PASS    +19.2 SO  0         +7.7 SO    n/a       0 (0)     10,103.4         62.05%
+20 release 1.4, ECO 2            SIGNOFF PASS    +19.2 SO  0         +7.7 SO    n/a       0 (0)     10,103.4         62.05%
 ================================ =============== ========= ========= ========== ========= ========= ================ ===========
 
 WNS is the worst setup slack at SS over all clocks, and hold the worst at FF over both modes. SO marks a figure of the sign-off command, and the others come from the flow's own reports. DRC counts the router's markers on signal wires, with its markers on supply straps in brackets. Cell area is the area of the standard cells in um2, without taps or macros. Utilization is the share of the core that cells, taps and macros take. A figure that the records do not give is n/a. Runs that judged the same layout (06 and 07, 08 and 09, 11 and 13, 14 to 16) share its router and area figures.
@@ -48,3 +49,4 @@ Each record below says what the run decided:
 * 17_eco1: ECO 1 (the STATUS event flags) on the routed database of 1.0, make signoff on both releases, the ECO's release bars, DRC draws and hand-off views, and the rebuilds byte for byte
 * 18_release_1_2: release 1.2, a clock gate on every macro clock pin (power 108.1 to 56.5 mW), the macro clock branches, the ingress stage-1 region, the pins frozen on 1.1's, both modes timed together in the ECO, make signoff, the release bars, DRC draws and hand-off views
 * 19_release_1_3: release 1.3, the RTL of 1.2 laid out again with 656 spare cells, a 64 ps clock-path transition limit and the ECO margins recovered at their causes (scan clock arms, the ECO's shift-mode hold target, the decoder gates), make signoff, the release bars, DRC draws and hand-off views
+* 20_release_1_4: release 1.4, CONTROL and the display hold as a metal-only ECO on 1.3 with 25 spares (mapping, 47 nets rerouted, masks M2 to M7 and V1 to V6), the estimate and the routed paths through used spares, make signoff with base_layers frozen, the release bars, DRC draws over the changed nets' windows, the whole workload's gating on 1.4 and the hand-off views
