@@ -787,7 +787,8 @@ What is not verified
 * The SRAM models are typical-only, so the read path timing, the macro hold margins and the IR figures that rest on them are estimates. So is the power saving of the macro clock gates, since the views charge the same clock pin energy on every edge, enabled or not.
 * A gate held open changes no output, so no bench sees it. The gating rule is checked only by our own simulation of the routed netlist on the workload, in two states, without cell delays and for one seed. Sign-off runs its first 20 us and CI its first 10 us, which hold no rate buffer access (the first comes after about 10 us). The whole workload passed on the routed netlist of release 1.2 (153 minutes, run 18) and of an earlier layout, for one seed each. An access is read at the macro's own enable pin, so a fault that changes a gate's enable and its macro's enable alike is left to the bench. The workload never raises scan_en, so the rule's shift-mode half (every edge open) is not simulated, and it accesses only the first frame store buffer. A mutant of the sign-off command cannot hold a gate open by itself, because a gate's enable is the same net as its macro's enable pin.
 * The Murphi models run at their smallest size, and larger configurations are covered only by the testbench.
-* No metal-only change has been made with the spare cells. The mapping of a change the size of ECO 1 onto them (Spare cells) was worked by hand and is neither simulated nor proved, and the reach of the spare cells rests on Liberty slew estimates. The spare flops are checked in the chains by the scan shift simulation and by the spare check, but no test uses one.
+* ECO 2 is the one metal-only change made with the spare cells (release 1.4). The mapping of a change the size of ECO 1 onto the spares left (Spare cells) is still worked by hand and neither simulated nor proved.
+* The display hold's host procedure across 24 tiles is specified, not simulated: the bench runs one tile, and the reference model splits two tiles by a decision between their commits. The clear of the active display_hold by rst_n is not seen by a decision in the bench, since any commit after rst_n reloads it, and the scan exit bench reads only the staged bit.
 * The clock-path limit rests on the lowest ratio of SS to TT slew at the worst pin of each domain of 1.2's layout, not on every pin of the clock network.
 * Mutants 13 (bit 7 of the decoder's cycle count held at 0) and 15 (history entry 20 written on every decoder clock) are caught only by the late run of the decoder wait bench, whose stimulus is outside the interface: this column's chunks for lines 2 to 7 arrive after those of LAST_COLUMN. No legal sequence reaches them. The frame store writes two rate buffer entries a cycle while the decoder reads one, so a line waits only on its own reads, for well under the 128 cycles that bit 7 needs, and a group coded from the history needs at most one word, so it never waits. The bench's heavy run shows such legal waits, with groups of up to 101 bits at qp 0, and checks the decoded pixels against the model. An extra bench does not count at a release, where the design's own bench scores 28 of 30.
 * An extra mutant draw (seed 2) leaves survivors that the benches do not catch. Three change no output under any input. The reset value of buffer control's sample_row_lines is never read, since the sample event's queue entry is written on the edge that loads it. A completion never shares a queue entry with a frame start or an own start, so ~step_ring held at 1 in step_complete never acts. Clearing buffer C's complete flag at every own frame start changes no row check, since a completed buffer's line count equals picture_height and the geometry cannot change after the first frame. commit_request_previous inverted takes every commit one clk_half cycle later, which the 4-cycle bound still allows, so no specified outcome tells it apart. The added bench of the top catches two more survivors (the completion wait and the fetch spacing), the completion wait only with chunks outside the interface. A wrong value stored when lane 2's Cg reconstruction goes below zero needs a stream that the model's encoder does not produce on its own, so a case of our own (tests/cases/chroma_floor, written by its generator at qp 0 with one flat group at qp 7) makes Co and Cg go below zero and clamp in each of the three lanes, and a second added bench of the top (decoder_case_tb) checks its 320 pixel pairs against the model. It catches that mutant (27 of 30 caught in the seed-2 draw, from 26), and it catches the same floor error by hand in Co and Cg of every lane. Added benches do not count at a release.
