@@ -57,7 +57,7 @@ The plan was reviewed by reading it against the requirements and working concret
      - Placed and signed-off port timing at both corners. The integration notes give the per-side budget.
    * - C1. Tiles choose frames independently, so one panel frame can mix old and new columns. An fsync_frame that falls between the chunks of column 0 and column 23 of a slice row's last line finds the row written in tile 0 and not in tile 23, a window of 23 x 15 + 69 = 414 clk_fast cycles.
      - high
-     - A line counts as written only once the chunk of column LAST_COLUMN has passed on the ring. Every decision samples this 3 x tile_column clk_fast cycles after the fsync pulse, for the frame choice and for every row check.
+     - A line counts as written only once the chunk of column LAST_COLUMN has passed on the ring. Every tile samples this 3 x tile_column clk_fast cycles later than tile 0 does, for the frame choice and for every row check.
      - columns and replay runs (alignment across tile_column). Murphi messages model.
    * - C2. The acceptance test for a frame being written was wrong in either reading. With 135 rows, it rejected a frame with 100 rows written and a writer at 0.95 of the panel rate, which cannot be overtaken, or accepted a frame with 1 row written and a writer at 0.995 of the panel rate, which falls behind.
      - high

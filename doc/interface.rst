@@ -19,7 +19,7 @@ ring_clk       in  100 MHz register ring clock, asynchronous to clk_fast.
 scan_clk       in  100 MHz scan shift clock, used only while scan_mode is high.
 rst_n          in  Functional reset, active low, synchronous to clk_fast.
 ring_rst_n     in  Register ring reset, active low, asynchronous; both edges are synchronized.
-tile_column    in  [4:0] column number of this tile, static after power-up.
+tile_column    in  [4:0] column number of this tile, 0 to 24, static after power-up.
 scan_mode      in  Selects scan_clk on every clock root and holds the divider.
 scan_en        in  Scan shift enable.
 scan_in        in  [15:0] scan chain inputs, one per chain.
@@ -43,7 +43,7 @@ ing_in_column       5     Column of the chunk, the same on all 15 words of a chu
 
 A chunk is 60 bytes, 15 consecutive words with ing_in_valid high and ing_in_start on the first. A burst is never stalled and has no gap. Chunks of a frame are sent line by line, and within each line in column order 0 to LAST_COLUMN. A frame of a column has picture_height chunks, one per line.
 
-The tile passes every word from ing_in_* to ing_out_* unchanged, exactly 3 clk_fast cycles later. It copies the words whose column equals tile_column into its frame store. Words are copied only after the functional reset sequence has finished (see Resets). While rst_n is low, and for the rest of the reset sequence, ing_out_valid is low from the first clk_fast cycle after rst_n is sampled low.
+The tile passes every word from ing_in_* to ing_out_* unchanged, exactly 3 clk_fast cycles later. It copies the words whose column equals tile_column into its frame store. Words are copied only after the functional reset sequence has finished (see Resets). The word that leaves on the edge that samples rst_n low is still passed; from the next edge on, ing_out_valid is low while rst_n is low and for the rest of the reset sequence.
 
 A chunk of this column with ing_in_frame set starts a new frame in this tile. If the previous frame is still incomplete, it is abandoned. A chunk for this column that arrives before any frame start after reset is dropped. A line of the frame counts as written in every tile once the chunk of column LAST_COLUMN for that line has passed, so that all tiles agree on which slice rows are complete (see the specification, Buffer control).
 
@@ -99,20 +99,20 @@ reg_in_data         32    Write data, or the data field of a read.
 Registers
 ---------
 
-Registers are 32 bits wide and live in the ring_clk domain. Values that the functional logic uses are taken over only by a commit, and status read back is a copy that the functional side offers every 256 clk_half cycles (348 ns), so a copy is never more than 2 us old. The ring side takes each copy a few ring_clk cycles after it is offered. Unused bits read as 0.
+Registers are 32 bits wide and live in the ring_clk domain. Values that the functional logic uses are taken over only by a commit, and status read back is a copy that the functional side offers every 256 clk_half cycles (348 ns), so while ring_clk runs a copy is never more than 2 us old. The ring side takes each copy a few ring_clk cycles after it is offered. ring_rst_n clears the ring side's status copy, so ECC_COUNTS, FRAME_COUNTS, DISPLAY and DECODE_CYCLES read 0 until the next copy. Unused bits read as 0.
 
 ======= ================= ====== =========== ===========================================================
 Address Name              Access Reset       Fields
 ======= ================= ====== =========== ===========================================================
 0x00    CAPABILITY        RO     see fields  [1:0] pixels per cycle of the decoder, [15:8] version (3; 2 in releases 1.1 to 1.3, 1 in release 1.0)
 0x01    STATUS            RO/W1C 0           [0] geometry_error, [1] commit_rejected, [2] commit_busy (RO), [3] inject_busy (RO), [4] underrun_seen, [5] uncorrectable_seen
-0x02    COMMIT            WO     \-          write with bit 0 set: take the staged parameter set
+0x02    COMMIT            WO     \-          write with bit 0 set: take the staged parameter set; reads 0
 0x03    ECC_INJECT        RW     0           [8:0] first bit, [24:16] second bit, [30] double, [31] arm
 0x04    CONTROL           RW     0           [0] display_hold (release 1.4), staged and taken by a commit
 0x05    ECC_COUNTS        RO     0           [15:0] corrected code words, [31:16] uncorrectable ones
 0x06    FRAME_COUNTS      RO     0           [15:0] frames completed, [31:16] underruns
 0x07    DISPLAY           RO     0           [7:0] sequence number of the frame shown, [15:8] of the newest complete frame
-0x08    DECODE_CYCLES     RO     0           [7:0] clk_qtr cycles of the last line's decode, [15:8] their maximum, [31:16] maximum cycles from the decoder taking a line command to a complete line
+0x08    DECODE_CYCLES     RO     0           [7:0] clk_qtr cycles of the last line's decode, [15:8] their maximum, [31:16] maximum cycles from the decoder taking a line command to a complete line. Black lines are not decoded. They leave [15:0] as it is and count in [31:16].
 0x10    GEOMETRY          RW     0x0438_0008 [10:0] slice_height in lines, [26:16] picture_height in lines
 0x11    RC_START          RW     0x0000_0004 [3:0] initial_qp, [31:16] initial_fullness in bits
 0x12    RC_MODEL          RW     0x0033_1000 [15:0] rc_model_size in bits, [19:16] tgt_offset_hi, [23:20] tgt_offset_lo
@@ -139,13 +139,13 @@ max_qp[0..14]       2, 3, 4, 4, 5, 5, 6, 6, 7, 8, 9, 10, 11, 12, 15
 Register writes
 ~~~~~~~~~~~~~~~
 
-A write to GEOMETRY with an illegal value is rejected: the staged value stays and geometry_error is set. Legal values are a slice height that is a multiple of 8 lines and at least 8, and a picture height that is a multiple of the slice height and at most 1080 lines. The two fields are checked together. Other parameter registers take any value.
+A write to GEOMETRY with an illegal value is rejected: the staged value stays and geometry_error is set. Legal values are a slice height that is a multiple of 8 lines and at least 8, and a picture height that is a multiple of the slice height, from slice_height to 1,080 lines. The two fields are checked together. Other parameter registers take any value.
 
-A write to COMMIT while commit_busy is set is ignored. Otherwise the staged parameter set is sent to the functional side, and commit_busy is high until it has been taken. The functional side takes it as the active set, except that once a frame has started after rst_n, a commit whose slice_height or picture_height differs from the active set's is rejected as a whole: the active set stays and commit_rejected is set. A frame takes a copy of the active set at its first chunk, and keeps it for as long as it is stored.
+A write to COMMIT while commit_busy is set is ignored. Otherwise the staged parameter set is sent to the functional side, and commit_busy is high until it has been taken. The functional side takes it as the active set, except that once a frame has started after rst_n, a commit whose slice_height or picture_height differs from the active set's is rejected as a whole: the active set stays and commit_rejected is set. commit_rejected is set on the ring_clk edge that clears commit_busy. A frame takes a copy of the active set at its first chunk, and keeps it for as long as it is stored.
 
 CONTROL is staged like the parameter registers, beside the parameter set. A read returns the staged bit, not the active one, and no register shows the active bit: after ring_rst_n CONTROL reads 0 while the hold can still be on, and after rst_n it can read 1 while the hold is off until the next commit. Every commit that the functional side takes loads the staged display_hold as the active one, whether the commit is accepted or rejected, so a rejected commit still sets or clears the hold. A commit sends the whole staged set, so a host that only wants to change the hold keeps the staged parameters equal to the active ones.
 
-A write to ECC_INJECT with arm set arms the injector, and inject_busy is high until the next code word written to the frame store has had the first bit, and with double also the second bit, inverted. Bit n of a code word is bit n mod 39 of macro n / 39. Arm reads back as 1 until the injection is done.
+A write to ECC_INJECT with arm set arms the injector, and inject_busy is high until the next code word written to the frame store has had the first bit, and with double also the second bit, inverted. Bit n of a code word is bit n mod 39 of macro n / 39. Arm reads back as 1 until the injection is done. A write to ECC_INJECT while inject_busy is set is ignored. Where both fields name the same bit, it is inverted once. A bit number of 312 or more inverts nothing, and the injection is still spent on the next word.
 
 Status flags
 ~~~~~~~~~~~~
@@ -184,10 +184,12 @@ Commit and a frame start in the same cycle        The commit is taken and the fr
 Register write and commit                         A commit takes the staged values as they are when the write to COMMIT reaches the tile. A later write changes only the staged copy.
 fsync_frame and a writer frame start              The writer's new buffer is never D or N, so either order gives the same choice for the reader. A frame that starts in the same cycle is not a candidate.
 ECC injection and a frame store write             The injection applies to the first code word that enters the write queue after the arm has crossed to clk_half.
+rst_n with an injection armed                     The injection is made on the first word written after the reset sequence. Where a word written just before rst_n took it, it is lost with that word, and it is made once more after the reset sequence if inject_busy is still set then.
+ring_rst_n with an injection armed                An injection already armed on the functional side is still made on the next word written, while ECC_INJECT and inject_busy read 0, and an injection armed after the reset then goes to the word after that one.
 rst_n during a chunk                             The chunk is dropped. Copying resumes only with the first frame start after the reset sequence.
 ring_rst_n during a commit                        The commit is either taken whole or not at all. The functional side keeps its active set.
 rst_n during a commit                             The request stays pending and is taken after the reset sequence.
-Register read of a status register in flight      Returns the last copy taken, which is at most 2 us old.
+Register read of a status register in flight      Returns the last copy taken (Registers gives its age).
 Flag set and write-1-to-clear in one cycle        The set wins, and the flag reads 1 afterwards (release 1.1).
 ring_rst_n while a status flag is set             The flag is cleared. The next copy only loads the reference (release 1.1).
 rst_n while a status flag is set                  The flag keeps its value. The counts drop to 0 and their next copy sets nothing (release 1.1).
@@ -205,7 +207,7 @@ rst_n is sampled by clk_fast. While it is low the clock divider is held with clk
 
 rst_n clears the active display_hold, and ring_rst_n the staged one (release 1.4).
 
-ring_rst_n resets the register ring only. Both edges pass through a two-flop synchronizer on ring_clk, so ring_clk must run during the reset. The minimum pulse is 4 ring_clk cycles. The functional active parameter set and each buffer's copy are never reset by ring_rst_n. After a scan test both resets are required, and ring_rst_n must be low for its minimum length before rst_n is released.
+ring_rst_n resets the register ring only. Both edges pass through a two-flop synchronizer on ring_clk, so ring_clk must run during the reset. Packets sampled on the first two ring_clk edges after ring_rst_n falls are still handled. Packets are dropped from the third edge, and taken again from the third ring_clk edge after ring_rst_n rises. The minimum pulse is 4 ring_clk cycles. ring_clk may stop while ring_rst_n is high. The functional side runs on, and status reads can show the state from before the stop for up to 2 us after the restart. The functional active parameter set and each buffer's copy are never reset by ring_rst_n. After a scan test both resets are required, and ring_rst_n must be low for its minimum length before rst_n is released.
 
 Scan
 ----

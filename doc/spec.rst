@@ -83,7 +83,7 @@ Memories
      - 1
      - write and read clk_qtr
 
-A frame store word is 256 data bits stored as a 312-bit code word. Macro k of a buffer holds bits [39k+38:39k] of the code word, which are data bits [32k+31:32k] in its low 32 bits and their seven check bits above them. A 1080-line column frame is 1080 chunks of 480 bits, or 2,025 words, which fills 518,400 of the buffer's 524,288 data bits. Words are written from address 0 in chunk order.
+A frame store word is 256 data bits stored as a 312-bit code word. Macro k of a buffer holds bits [39k+38:39k] of the code word, which are data bits [32k+31:32k] in its low 32 bits and their seven check bits above them. Lane k of word w (data bits [32k+31:32k]) holds ring word 8w + k of the column frame, so data bit 32k + b is stream bit 256w + 32k + 31 - b. A slice that SEC-DED cannot correct goes to the decoder as read. A 1080-line column frame is 1080 chunks of 480 bits, or 2,025 words, which fills 518,400 of the buffer's 524,288 data bits. Words are written from address 0 in chunk order.
 
 The rate buffer holds 128 entries of 64 stream bits, 7.5 entries a line, and entry e of a frame store word holds its lanes 2j and 2j+1 with j = e mod 4. The line buffer holds line j at entries 64 x (j mod 2) to 64 x (j mod 2) + 39, two pixels an entry in bits [47:0].
 
@@ -128,7 +128,7 @@ All tiles must agree on how much of a frame is written, so progress is counted f
 
 - The chunk of column 0 with the frame flag starts a frame globally (S). The frame in progress is frozen with its current line count, and the frame timer restarts at 0.
 - A chunk of column LAST_COLUMN counts one line as written. The one with the frame flag sets the count to 1 (line 0).
-- A line count that reaches a multiple of slice_height completes a row. The lines at that row (Λ) and the frame timer at that instant (T_L) are kept for the acceptance test.
+- A line count that reaches a multiple of slice_height completes a row. The lines at that row (Λ) and the frame timer at that instant (T_L) are kept for the acceptance test. T_L is the number of clk_fast cycles from the last word of S's chunk to the last word of the row's chunk, less 1.
 - After reset nothing is counted until the first S.
 
 The timer counts clk_fast cycles and saturates at 2^26 - 1 (45.6 ms). The fsync_line period P is counted in clk_fast cycles between the last two fsync_line pulses and saturates at 65,535. It counts as 0 until two pulses have been seen after reset.
@@ -138,7 +138,7 @@ The frame geometry is taken from the active parameter set, which equals every co
 Aligned samples
 ~~~~~~~~~~~~~~~
 
-fsync_frame and fsync_line reach every tile on the same clk_qtr edge, but the ring reaches tile k 3k clk_fast cycles after tile 0. Each fsync pulse is detected by its rising edge in clk_fast, and its sample is taken 3 x tile_column + 8 cycles later. Every tile then sees the same ring state in its sample. A sample and a ring event in the same cycle are ordered ring event first, in every tile.
+fsync_frame and fsync_line reach every tile on the same clk_qtr edge, but the ring reaches tile k 3k clk_fast cycles after tile 0. Each fsync pulse is detected by its rising edge in clk_fast, and its sample is taken 3 x tile_column + 8 cycles later. Every tile then sees the same ring state in its sample. A chunk counts in an fsync sample when the tile samples its last word on or before clk_fast edge F + 3 x tile_column + 6, where F is the clk_fast edge on which clk_qtr samples the pulse. A sample and a ring event in the same cycle are ordered ring event first, in every tile.
 
 - An fsync_frame sample records the candidate (the buffer in progress), Λ, T_L and P, and starts the acceptance test.
 - The decision is applied 255 clk_fast cycles after the sample, as an event of its own. A frame start (S or this column's frame start) in between cancels the candidate. Without this, the tile of column 0 could restart its writer in the candidate's buffer before the decision and show the new frame while the other tiles show the old one.
@@ -169,7 +169,7 @@ The test does not see the time since the last row. A writer that stalls after L 
 Row checks and fallback
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-At the first fsync_line of slice row r, the reader checks D. Row r is read from D if D is complete or its line count is at least (r + 1) x slice_height. For the frame in progress the count is the one of this sample, otherwise the frozen count. If the check fails, an underrun is counted and row r and the rest of the panel frame come from N (D becomes N) if N exists and is not D, or are black. D keeps the fallback buffer for the rest of the panel frame, so the writer never takes it. Rows are independent DSC slices, so switching at a row boundary is safe.
+At the first fsync_line of slice row r, the reader checks D. Row r is read from D if D is complete or its line count is at least (r + 1) x slice_height. For the frame in progress the count is the one of this sample, otherwise the frozen count. If the check fails, an underrun is counted and row r and the rest of the panel frame come from N (D becomes N) if N exists and is not D, or are black. D keeps the fallback buffer for the rest of the panel frame, so the writer never takes it. Without D, a row check counts nothing. Rows are independent DSC slices, so switching at a row boundary is safe.
 
 Lines after picture_height in a panel frame, and every line before the first decision after reset, are black.
 
@@ -272,22 +272,22 @@ Clocks
    * - ring_clk
      - pin, asynchronous
      - 10 ns
-     - 0 / 10 ps
+     - 100 / 10 ps
      - Register ring
    * - scan_clk
      - pin, shift mode only
      - 10 ns
-     - 0 / 10 ps
+     - 100 / 10 ps
      - Every scan flop
 
-Setup uncertainty on paths into clk_fast is the clk_fast figure. The clocks are checked at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF. The skew target is 60 ps within each domain and between the divided domains on shared paths.
+Setup uncertainty on paths into clk_fast is the clk_fast figure. The 100 ps of ring_clk and scan_clk is 1% of their period, for the jitter of the chip's and the tester's clocks. The clocks are checked at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF. The skew target is 60 ps within each domain and between the divided domains on shared paths.
 
 * The divider is a 2-bit down counter on clk_fast. clk_half and clk_qtr come straight from its flops and rise together on every fourth clk_fast edge. An up counter would not do, because its MSB rises as its LSB falls.
 * clk_fast, clk_half and clk_qtr are synchronous and every path among them is timed. A signal passed from a faster domain to a slower one is a level or a toggle held for at least one cycle of the slower clock. A pulse going the other way is seen several times, so it is passed as a toggle.
 * The packer hands each 256-bit word to clk_half in a register that holds it for at least 8 clk_fast cycles. This path is timed at one clk_fast period with no multicycle exception, and its launch and capture registers are placed together.
 * One scan clock mux per root (clk_fast, clk_half and clk_qtr after the divider, and ring_clk) selects scan_clk while scan_mode is high. clk_half and clk_qtr are defined as generated clocks on the outputs of their muxes.
 * The decoder clock is gated by integrated clock gates at the leaf clusters, not at the root, so gating adds no level to the tree. The gates are enabled from the start of a line until its last group is written, are forced open during reset, and take scan_en as their test enable.
-* ring_clk is the only asynchronous clock. The register ring and the register bridge exchange a four-phase request and acknowledge through two-flop synchronizers in both directions, with the data held stable while the request is high. Each crossing is bounded by set_max_delay -ignore_clock_latency to one period of the receiving clock, with set_false_path -hold. Clock groups are not used.
+* ring_clk is the only asynchronous clock. The register ring and the register bridge exchange a four-phase request and acknowledge through two-flop synchronizers in both directions, with the data held stable while the request is high. Each crossing is bounded by set_max_delay -ignore_clock_latency, with set_false_path -hold. The held buses (the commit set, the injection bits and the status snapshot) are bounded at 2,721 ps, two clk_half periods, in both directions: each is launched with or before its request and loaded at least two receiving edges after the request reaches the first stage. The synchronizer inputs are bounded at 1,360 ps, one clk_half period, so that the first stage sees a request within one receiving cycle and its input net stays short, and so is the functional side's reset level (rst_fast, a clk_fast register) into its synchronizer on ring_clk. Clock groups are not used, because they would also drop these bounds.
 
 Macro clock gating
 ~~~~~~~~~~~~~~~~~~
@@ -307,9 +307,9 @@ Resets
 
 Every functional register has a synchronous reset, because the ASAP7 scan flops have no asynchronous one. There are two resets, and no port accepts a transfer while the logic behind it is in reset.
 
-rst_n resets the three functional domains together. It is an input on clk_fast, registered once and never passed through a synchronizer, because every tile and the central sequencer must start their dividers on the same clk_fast edge. While the registered rst_n is low, the divider is held with clk_half and clk_qtr low. ing_out_valid goes low in the first clk_fast cycle after rst_n is sampled low. The clk_qtr outputs hold their values while clk_qtr is stopped, and every receiver ignores them because all tiles are in reset together. When rst_n rises the divider runs, and the three domains stay in reset for 8 more clk_qtr cycles with their clocks running and the decoder gates forced open, which clears every pipeline. They leave reset together on a clk_fast edge on which clk_qtr rises. The first divided edge after the restart still sees the reset registers of clk_half and clk_qtr at the level they held when their clocks stopped, so those domains are held in reset from their second edge on. Holding them from the first edge would need a clk_fast register on both reset trees, a 680 ps path to every divided-domain flop. Anything that the one stale edge starts is cleared by the extension. The pixel ring outputs are idle from the second clk_qtr cycle of the extension, and the tap copies words only from the release edge on. After rst_n no buffer is valid, the panel is shown black, the counters and sequence numbers are cleared, the active parameter set returns to the register reset values and the active display_hold is cleared. The register ring keeps running. A commit that is pending is taken after the reset sequence, and status reads return the last copy until the first refresh. The ring side takes no status copy while the functional side is in reset: rst_fast passes a two-flop synchronizer on ring_clk, and while it is high the status handshake is held idle, so that no copy is taken from a clk_half domain whose clock is stopped. The minimum pulse is 2 clk_fast cycles low.
+rst_n resets the three functional domains together. It is an input on clk_fast, registered once and never passed through a synchronizer, because every tile and the central sequencer must start their dividers on the same clk_fast edge. While the registered rst_n is low, the divider is held with clk_half and clk_qtr low. The clk_qtr outputs hold their values while clk_qtr is stopped, and every receiver ignores them because all tiles are in reset together. When rst_n rises the divider runs, and the three domains stay in reset for 8 more clk_qtr cycles with their clocks running and the decoder gates forced open, which clears every pipeline. They leave reset together on a clk_fast edge on which clk_qtr rises. The first divided edge after the restart still sees the reset registers of clk_half and clk_qtr at the level they held when their clocks stopped, so those domains are held in reset from their second edge on. Holding them from the first edge would need a clk_fast register on both reset trees, a 680 ps path to every divided-domain flop. Anything that the one stale edge starts is cleared by the extension. The pixel ring outputs are idle from the second clk_qtr cycle of the extension, and the tap copies words only from the release edge on. After rst_n no buffer is valid, the panel is shown black, the counters and sequence numbers are cleared, the active parameter set returns to the register reset values and the active display_hold is cleared. The register ring keeps running. A commit that is pending is taken after the reset sequence, and status reads return the last copy until the first refresh. The ring side takes no status copy while the functional side is in reset: rst_fast passes a two-flop synchronizer on ring_clk, and while it is high the status handshake is held idle, so that no copy is taken from a clk_half domain whose clock is stopped. The minimum pulse is 2 clk_fast cycles low.
 
-ring_rst_n resets the register ring alone. Both edges pass through a two-flop synchronizer on ring_clk, so the ring's reset is synchronous to ring_clk and ring_clk must run during it. It returns the staged registers, CONTROL among them, and STATUS to their reset values, holds reg_out_valid low and drops incoming packets. The active parameter set, the copies in the buffers, the counters and the display are not touched. A commit in flight is taken whole or not at all. For this the functional side must take the staged set within 4 clk_half cycles (5.4 ns) of the request leaving the ring side, which is less than one ring_clk cycle, because a synchronous ring reset can change the set only on the next ring_clk edge. The minimum pulse is 4 ring_clk cycles.
+ring_rst_n resets the register ring alone. Both edges pass through a two-flop synchronizer on ring_clk, so the ring's reset is synchronous to ring_clk and ring_clk must run during it. It returns the staged registers, CONTROL among them, and STATUS to their reset values, holds reg_out_valid low and drops incoming packets. The active parameter set, the copies in the buffers, the counters and the display are not touched on the functional side, while the ring side's copy of the status is cleared (*Interface of tiree_frc*, Registers). A commit in flight is taken whole or not at all. For this the functional side must take the staged set within 4 clk_half cycles (5.4 ns) of the request leaving the ring side, which is less than one ring_clk cycle, because a synchronous ring reset can change the set only on the next ring_clk edge. The minimum pulse is 4 ring_clk cycles.
 
 After scan shift the state of both domains is random, so both resets are required. ring_rst_n must have been low for its minimum length before rst_n is released, and the functional side acts only on a synchronized rising request. A request left high by scan is therefore cleared before the functional side can see it. The rst_n pulse also realigns the dividers of every tile.
 
@@ -722,7 +722,7 @@ Legal parameter ranges
      - a multiple of 8 lines, at least 8
      - 8 chunks are exactly 15 words, so every slice row starts on a word boundary.
    * - picture_height
-     - a multiple of slice_height, at most 1080 lines
+     - a multiple of slice_height, from slice_height to 1,080 lines
      - Larger pictures would wrap the 11-bit word address.
    * - PIXELS_PER_CYCLE
      - 1, 2 or 3, planned 3
@@ -789,6 +789,7 @@ What is not verified
 * The Murphi models run at their smallest size, and larger configurations are covered only by the testbench.
 * ECO 2 is the one metal-only change made with the spare cells (release 1.4). The mapping of a change the size of ECO 1 onto the spares left (Spare cells) is still worked by hand and neither simulated nor proved.
 * The display hold's host procedure across 24 tiles is specified, not simulated: the bench runs one tile, and the reference model splits two tiles by a decision between their commits. The clear of the active display_hold by rst_n is not seen by a decision in the bench, since any commit after rst_n reloads it, and the scan exit bench reads only the staged bit.
+* Some rules of *Interface of tiree_frc* and of this specification were written from a reading of the RTL (release 1.3 with the ECO 2 patch), and no simulation was run for them: the tile_column limit of 24, the edge on which ing_out_valid falls, the packets handled around ring_rst_n's edges, ring_clk stopping, the injection cases with either reset, and the fsync sample boundary and the origin of T_L. Whether the bench exercises each of them was not traced.
 * The clock-path limit rests on the lowest ratio of SS to TT slew at the worst pin of each domain of 1.2's layout, not on every pin of the clock network.
 * Mutants 13 (bit 7 of the decoder's cycle count held at 0) and 15 (history entry 20 written on every decoder clock) are caught only by the late run of the decoder wait bench, whose stimulus is outside the interface: this column's chunks for lines 2 to 7 arrive after those of LAST_COLUMN. No legal sequence reaches them. The frame store writes two rate buffer entries a cycle while the decoder reads one, so a line waits only on its own reads, for well under the 128 cycles that bit 7 needs, and a group coded from the history needs at most one word, so it never waits. The bench's heavy run shows such legal waits, with groups of up to 101 bits at qp 0, and checks the decoded pixels against the model. An extra bench does not count at a release, where the design's own bench scores 28 of 30.
 * An extra mutant draw (seed 2) leaves survivors that the benches do not catch. Three change no output under any input. The reset value of buffer control's sample_row_lines is never read, since the sample event's queue entry is written on the edge that loads it. A completion never shares a queue entry with a frame start or an own start, so ~step_ring held at 1 in step_complete never acts. Clearing buffer C's complete flag at every own frame start changes no row check, since a completed buffer's line count equals picture_height and the geometry cannot change after the first frame. commit_request_previous inverted takes every commit one clk_half cycle later, which the 4-cycle bound still allows, so no specified outcome tells it apart. The added bench of the top catches two more survivors (the completion wait and the fetch spacing), the completion wait only with chunks outside the interface. A wrong value stored when lane 2's Cg reconstruction goes below zero needs a stream that the model's encoder does not produce on its own, so a case of our own (tests/cases/chroma_floor, written by its generator at qp 0 with one flat group at qp 7) makes Co and Cg go below zero and clamp in each of the three lanes, and a second added bench of the top (decoder_case_tb) checks its 320 pixel pairs against the model. It catches that mutant (27 of 30 caught in the seed-2 draw, from 26), and it catches the same floor error by hand in Co and Cg of every lane. Added benches do not count at a release.
@@ -858,7 +859,7 @@ A component has three residuals of size bits each, two's complement (size 0 mean
 Prediction and reconstruction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each component of each pixel in a group that is not in ICH mode is predicted by one of three methods, chosen per component:
+Each component of each pixel in a group that is not in ICH mode is predicted by one of three methods, chosen per component. The first method in this list whose condition holds is used.
 
 - Midpoint prediction, when size = max_size. P = 2^(bd-1).
 - Block prediction, when the supergroup has bp = 1. P = the reconstructed value of the same component at x - (vector + 3) on the current line.
